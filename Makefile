@@ -26,6 +26,12 @@ include flow/dsc_channel.mk
 include flow/avezzano_dsc.mk
 
 # =============================================================================
+# Own checks
+# =============================================================================
+
+include tests/reset_xstate.mk
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
@@ -36,7 +42,7 @@ function: vectors
 	signoff run $(SIGNOFF_TOP) --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out build/signoff/function_top
 	signoff run $(SIGNOFF_CHANNEL) --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out build/signoff/function_channel
 
-check: channel-check-floorplan
+check: channel-check-floorplan reset-xstate reset-xstate-bad
 
 early: $(CHANNEL_PLACED) $(TOP_SYNTH)
 	signoff run $(SIGNOFF_CHANNEL) --early $(CHANNEL_PLACED) --out build/signoff/early_channel

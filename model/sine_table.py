@@ -52,15 +52,16 @@ def write_rtl(path):
     lines.append("  output logic [10:0] magnitude")
     lines.append(");")
     lines.append("")
-    lines.append(f"  localparam logic [10:0] TABLE [0:{QUARTER}] = '{{")
-    for start in range(0, QUARTER + 1, 8):
-        chunk = TABLE[start:start + 8]
-        text = ", ".join(f"11'd{value}" for value in chunk)
-        last = start + 8 > QUARTER
-        lines.append("    " + text + ("" if last else ","))
-    lines.append("  };")
-    lines.append("")
-    lines.append("  assign magnitude = TABLE[index];")
+    lines.append(f"  // The phase fold never gives an index above {QUARTER}, so the rest is left to")
+    lines.append("  // synthesis.")
+    lines.append("  always_comb begin")
+    lines.append("    case (index)")
+    for index, value in enumerate(TABLE):
+        label = f"9'd{index}:"
+        lines.append(f"      {label:<9}magnitude = 11'd{value};")
+    lines.append("      default: magnitude = 'x;")
+    lines.append("    endcase")
+    lines.append("  end")
     lines.append("")
     lines.append("endmodule")
     pathlib.Path(path).write_text("\n".join(lines) + "\n")

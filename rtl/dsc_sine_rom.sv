@@ -9,44 +9,285 @@ module dsc_sine_rom (
   output logic [10:0] magnitude
 );
 
-  localparam logic [10:0] TABLE [0:272] = '{
-    11'd0, 11'd12, 11'd24, 11'd35, 11'd47, 11'd59, 11'd71, 11'd83,
-    11'd95, 11'd106, 11'd118, 11'd130, 11'd142, 11'd154, 11'd165, 11'd177,
-    11'd189, 11'd201, 11'd212, 11'd224, 11'd236, 11'd248, 11'd259, 11'd271,
-    11'd283, 11'd295, 11'd306, 11'd318, 11'd330, 11'd341, 11'd353, 11'd365,
-    11'd376, 11'd388, 11'd399, 11'd411, 11'd423, 11'd434, 11'd446, 11'd457,
-    11'd469, 11'd480, 11'd492, 11'd503, 11'd515, 11'd526, 11'd537, 11'd549,
-    11'd560, 11'd572, 11'd583, 11'd594, 11'd606, 11'd617, 11'd628, 11'd639,
-    11'd651, 11'd662, 11'd673, 11'd684, 11'd695, 11'd706, 11'd717, 11'd728,
-    11'd739, 11'd750, 11'd761, 11'd772, 11'd783, 11'd794, 11'd805, 11'd816,
-    11'd827, 11'd838, 11'd848, 11'd859, 11'd870, 11'd881, 11'd891, 11'd902,
-    11'd912, 11'd923, 11'd934, 11'd944, 11'd955, 11'd965, 11'd975, 11'd986,
-    11'd996, 11'd1006, 11'd1017, 11'd1027, 11'd1037, 11'd1047, 11'd1057, 11'd1068,
-    11'd1078, 11'd1088, 11'd1098, 11'd1108, 11'd1118, 11'd1127, 11'd1137, 11'd1147,
-    11'd1157, 11'd1167, 11'd1176, 11'd1186, 11'd1196, 11'd1205, 11'd1215, 11'd1224,
-    11'd1234, 11'd1243, 11'd1252, 11'd1262, 11'd1271, 11'd1280, 11'd1289, 11'd1299,
-    11'd1308, 11'd1317, 11'd1326, 11'd1335, 11'd1344, 11'd1353, 11'd1361, 11'd1370,
-    11'd1379, 11'd1388, 11'd1396, 11'd1405, 11'd1414, 11'd1422, 11'd1431, 11'd1439,
-    11'd1447, 11'd1456, 11'd1464, 11'd1472, 11'd1480, 11'd1489, 11'd1497, 11'd1505,
-    11'd1513, 11'd1521, 11'd1529, 11'd1536, 11'd1544, 11'd1552, 11'd1560, 11'd1567,
-    11'd1575, 11'd1582, 11'd1590, 11'd1597, 11'd1605, 11'd1612, 11'd1619, 11'd1626,
-    11'd1634, 11'd1641, 11'd1648, 11'd1655, 11'd1662, 11'd1668, 11'd1675, 11'd1682,
-    11'd1689, 11'd1695, 11'd1702, 11'd1709, 11'd1715, 11'd1721, 11'd1728, 11'd1734,
-    11'd1740, 11'd1747, 11'd1753, 11'd1759, 11'd1765, 11'd1771, 11'd1777, 11'd1783,
-    11'd1788, 11'd1794, 11'd1800, 11'd1805, 11'd1811, 11'd1816, 11'd1822, 11'd1827,
-    11'd1832, 11'd1838, 11'd1843, 11'd1848, 11'd1853, 11'd1858, 11'd1863, 11'd1868,
-    11'd1873, 11'd1877, 11'd1882, 11'd1887, 11'd1891, 11'd1896, 11'd1900, 11'd1904,
-    11'd1909, 11'd1913, 11'd1917, 11'd1921, 11'd1925, 11'd1929, 11'd1933, 11'd1937,
-    11'd1941, 11'd1945, 11'd1948, 11'd1952, 11'd1955, 11'd1959, 11'd1962, 11'd1966,
-    11'd1969, 11'd1972, 11'd1975, 11'd1978, 11'd1981, 11'd1984, 11'd1987, 11'd1990,
-    11'd1993, 11'd1995, 11'd1998, 11'd2000, 11'd2003, 11'd2005, 11'd2008, 11'd2010,
-    11'd2012, 11'd2014, 11'd2016, 11'd2018, 11'd2020, 11'd2022, 11'd2024, 11'd2026,
-    11'd2027, 11'd2029, 11'd2031, 11'd2032, 11'd2033, 11'd2035, 11'd2036, 11'd2037,
-    11'd2038, 11'd2039, 11'd2040, 11'd2041, 11'd2042, 11'd2043, 11'd2044, 11'd2044,
-    11'd2045, 11'd2045, 11'd2046, 11'd2046, 11'd2046, 11'd2047, 11'd2047, 11'd2047,
-    11'd2047
-  };
-
-  assign magnitude = TABLE[index];
+  // The phase fold never gives an index above 272, so the rest is left to
+  // synthesis.
+  always_comb begin
+    case (index)
+      9'd0:    magnitude = 11'd0;
+      9'd1:    magnitude = 11'd12;
+      9'd2:    magnitude = 11'd24;
+      9'd3:    magnitude = 11'd35;
+      9'd4:    magnitude = 11'd47;
+      9'd5:    magnitude = 11'd59;
+      9'd6:    magnitude = 11'd71;
+      9'd7:    magnitude = 11'd83;
+      9'd8:    magnitude = 11'd95;
+      9'd9:    magnitude = 11'd106;
+      9'd10:   magnitude = 11'd118;
+      9'd11:   magnitude = 11'd130;
+      9'd12:   magnitude = 11'd142;
+      9'd13:   magnitude = 11'd154;
+      9'd14:   magnitude = 11'd165;
+      9'd15:   magnitude = 11'd177;
+      9'd16:   magnitude = 11'd189;
+      9'd17:   magnitude = 11'd201;
+      9'd18:   magnitude = 11'd212;
+      9'd19:   magnitude = 11'd224;
+      9'd20:   magnitude = 11'd236;
+      9'd21:   magnitude = 11'd248;
+      9'd22:   magnitude = 11'd259;
+      9'd23:   magnitude = 11'd271;
+      9'd24:   magnitude = 11'd283;
+      9'd25:   magnitude = 11'd295;
+      9'd26:   magnitude = 11'd306;
+      9'd27:   magnitude = 11'd318;
+      9'd28:   magnitude = 11'd330;
+      9'd29:   magnitude = 11'd341;
+      9'd30:   magnitude = 11'd353;
+      9'd31:   magnitude = 11'd365;
+      9'd32:   magnitude = 11'd376;
+      9'd33:   magnitude = 11'd388;
+      9'd34:   magnitude = 11'd399;
+      9'd35:   magnitude = 11'd411;
+      9'd36:   magnitude = 11'd423;
+      9'd37:   magnitude = 11'd434;
+      9'd38:   magnitude = 11'd446;
+      9'd39:   magnitude = 11'd457;
+      9'd40:   magnitude = 11'd469;
+      9'd41:   magnitude = 11'd480;
+      9'd42:   magnitude = 11'd492;
+      9'd43:   magnitude = 11'd503;
+      9'd44:   magnitude = 11'd515;
+      9'd45:   magnitude = 11'd526;
+      9'd46:   magnitude = 11'd537;
+      9'd47:   magnitude = 11'd549;
+      9'd48:   magnitude = 11'd560;
+      9'd49:   magnitude = 11'd572;
+      9'd50:   magnitude = 11'd583;
+      9'd51:   magnitude = 11'd594;
+      9'd52:   magnitude = 11'd606;
+      9'd53:   magnitude = 11'd617;
+      9'd54:   magnitude = 11'd628;
+      9'd55:   magnitude = 11'd639;
+      9'd56:   magnitude = 11'd651;
+      9'd57:   magnitude = 11'd662;
+      9'd58:   magnitude = 11'd673;
+      9'd59:   magnitude = 11'd684;
+      9'd60:   magnitude = 11'd695;
+      9'd61:   magnitude = 11'd706;
+      9'd62:   magnitude = 11'd717;
+      9'd63:   magnitude = 11'd728;
+      9'd64:   magnitude = 11'd739;
+      9'd65:   magnitude = 11'd750;
+      9'd66:   magnitude = 11'd761;
+      9'd67:   magnitude = 11'd772;
+      9'd68:   magnitude = 11'd783;
+      9'd69:   magnitude = 11'd794;
+      9'd70:   magnitude = 11'd805;
+      9'd71:   magnitude = 11'd816;
+      9'd72:   magnitude = 11'd827;
+      9'd73:   magnitude = 11'd838;
+      9'd74:   magnitude = 11'd848;
+      9'd75:   magnitude = 11'd859;
+      9'd76:   magnitude = 11'd870;
+      9'd77:   magnitude = 11'd881;
+      9'd78:   magnitude = 11'd891;
+      9'd79:   magnitude = 11'd902;
+      9'd80:   magnitude = 11'd912;
+      9'd81:   magnitude = 11'd923;
+      9'd82:   magnitude = 11'd934;
+      9'd83:   magnitude = 11'd944;
+      9'd84:   magnitude = 11'd955;
+      9'd85:   magnitude = 11'd965;
+      9'd86:   magnitude = 11'd975;
+      9'd87:   magnitude = 11'd986;
+      9'd88:   magnitude = 11'd996;
+      9'd89:   magnitude = 11'd1006;
+      9'd90:   magnitude = 11'd1017;
+      9'd91:   magnitude = 11'd1027;
+      9'd92:   magnitude = 11'd1037;
+      9'd93:   magnitude = 11'd1047;
+      9'd94:   magnitude = 11'd1057;
+      9'd95:   magnitude = 11'd1068;
+      9'd96:   magnitude = 11'd1078;
+      9'd97:   magnitude = 11'd1088;
+      9'd98:   magnitude = 11'd1098;
+      9'd99:   magnitude = 11'd1108;
+      9'd100:  magnitude = 11'd1118;
+      9'd101:  magnitude = 11'd1127;
+      9'd102:  magnitude = 11'd1137;
+      9'd103:  magnitude = 11'd1147;
+      9'd104:  magnitude = 11'd1157;
+      9'd105:  magnitude = 11'd1167;
+      9'd106:  magnitude = 11'd1176;
+      9'd107:  magnitude = 11'd1186;
+      9'd108:  magnitude = 11'd1196;
+      9'd109:  magnitude = 11'd1205;
+      9'd110:  magnitude = 11'd1215;
+      9'd111:  magnitude = 11'd1224;
+      9'd112:  magnitude = 11'd1234;
+      9'd113:  magnitude = 11'd1243;
+      9'd114:  magnitude = 11'd1252;
+      9'd115:  magnitude = 11'd1262;
+      9'd116:  magnitude = 11'd1271;
+      9'd117:  magnitude = 11'd1280;
+      9'd118:  magnitude = 11'd1289;
+      9'd119:  magnitude = 11'd1299;
+      9'd120:  magnitude = 11'd1308;
+      9'd121:  magnitude = 11'd1317;
+      9'd122:  magnitude = 11'd1326;
+      9'd123:  magnitude = 11'd1335;
+      9'd124:  magnitude = 11'd1344;
+      9'd125:  magnitude = 11'd1353;
+      9'd126:  magnitude = 11'd1361;
+      9'd127:  magnitude = 11'd1370;
+      9'd128:  magnitude = 11'd1379;
+      9'd129:  magnitude = 11'd1388;
+      9'd130:  magnitude = 11'd1396;
+      9'd131:  magnitude = 11'd1405;
+      9'd132:  magnitude = 11'd1414;
+      9'd133:  magnitude = 11'd1422;
+      9'd134:  magnitude = 11'd1431;
+      9'd135:  magnitude = 11'd1439;
+      9'd136:  magnitude = 11'd1447;
+      9'd137:  magnitude = 11'd1456;
+      9'd138:  magnitude = 11'd1464;
+      9'd139:  magnitude = 11'd1472;
+      9'd140:  magnitude = 11'd1480;
+      9'd141:  magnitude = 11'd1489;
+      9'd142:  magnitude = 11'd1497;
+      9'd143:  magnitude = 11'd1505;
+      9'd144:  magnitude = 11'd1513;
+      9'd145:  magnitude = 11'd1521;
+      9'd146:  magnitude = 11'd1529;
+      9'd147:  magnitude = 11'd1536;
+      9'd148:  magnitude = 11'd1544;
+      9'd149:  magnitude = 11'd1552;
+      9'd150:  magnitude = 11'd1560;
+      9'd151:  magnitude = 11'd1567;
+      9'd152:  magnitude = 11'd1575;
+      9'd153:  magnitude = 11'd1582;
+      9'd154:  magnitude = 11'd1590;
+      9'd155:  magnitude = 11'd1597;
+      9'd156:  magnitude = 11'd1605;
+      9'd157:  magnitude = 11'd1612;
+      9'd158:  magnitude = 11'd1619;
+      9'd159:  magnitude = 11'd1626;
+      9'd160:  magnitude = 11'd1634;
+      9'd161:  magnitude = 11'd1641;
+      9'd162:  magnitude = 11'd1648;
+      9'd163:  magnitude = 11'd1655;
+      9'd164:  magnitude = 11'd1662;
+      9'd165:  magnitude = 11'd1668;
+      9'd166:  magnitude = 11'd1675;
+      9'd167:  magnitude = 11'd1682;
+      9'd168:  magnitude = 11'd1689;
+      9'd169:  magnitude = 11'd1695;
+      9'd170:  magnitude = 11'd1702;
+      9'd171:  magnitude = 11'd1709;
+      9'd172:  magnitude = 11'd1715;
+      9'd173:  magnitude = 11'd1721;
+      9'd174:  magnitude = 11'd1728;
+      9'd175:  magnitude = 11'd1734;
+      9'd176:  magnitude = 11'd1740;
+      9'd177:  magnitude = 11'd1747;
+      9'd178:  magnitude = 11'd1753;
+      9'd179:  magnitude = 11'd1759;
+      9'd180:  magnitude = 11'd1765;
+      9'd181:  magnitude = 11'd1771;
+      9'd182:  magnitude = 11'd1777;
+      9'd183:  magnitude = 11'd1783;
+      9'd184:  magnitude = 11'd1788;
+      9'd185:  magnitude = 11'd1794;
+      9'd186:  magnitude = 11'd1800;
+      9'd187:  magnitude = 11'd1805;
+      9'd188:  magnitude = 11'd1811;
+      9'd189:  magnitude = 11'd1816;
+      9'd190:  magnitude = 11'd1822;
+      9'd191:  magnitude = 11'd1827;
+      9'd192:  magnitude = 11'd1832;
+      9'd193:  magnitude = 11'd1838;
+      9'd194:  magnitude = 11'd1843;
+      9'd195:  magnitude = 11'd1848;
+      9'd196:  magnitude = 11'd1853;
+      9'd197:  magnitude = 11'd1858;
+      9'd198:  magnitude = 11'd1863;
+      9'd199:  magnitude = 11'd1868;
+      9'd200:  magnitude = 11'd1873;
+      9'd201:  magnitude = 11'd1877;
+      9'd202:  magnitude = 11'd1882;
+      9'd203:  magnitude = 11'd1887;
+      9'd204:  magnitude = 11'd1891;
+      9'd205:  magnitude = 11'd1896;
+      9'd206:  magnitude = 11'd1900;
+      9'd207:  magnitude = 11'd1904;
+      9'd208:  magnitude = 11'd1909;
+      9'd209:  magnitude = 11'd1913;
+      9'd210:  magnitude = 11'd1917;
+      9'd211:  magnitude = 11'd1921;
+      9'd212:  magnitude = 11'd1925;
+      9'd213:  magnitude = 11'd1929;
+      9'd214:  magnitude = 11'd1933;
+      9'd215:  magnitude = 11'd1937;
+      9'd216:  magnitude = 11'd1941;
+      9'd217:  magnitude = 11'd1945;
+      9'd218:  magnitude = 11'd1948;
+      9'd219:  magnitude = 11'd1952;
+      9'd220:  magnitude = 11'd1955;
+      9'd221:  magnitude = 11'd1959;
+      9'd222:  magnitude = 11'd1962;
+      9'd223:  magnitude = 11'd1966;
+      9'd224:  magnitude = 11'd1969;
+      9'd225:  magnitude = 11'd1972;
+      9'd226:  magnitude = 11'd1975;
+      9'd227:  magnitude = 11'd1978;
+      9'd228:  magnitude = 11'd1981;
+      9'd229:  magnitude = 11'd1984;
+      9'd230:  magnitude = 11'd1987;
+      9'd231:  magnitude = 11'd1990;
+      9'd232:  magnitude = 11'd1993;
+      9'd233:  magnitude = 11'd1995;
+      9'd234:  magnitude = 11'd1998;
+      9'd235:  magnitude = 11'd2000;
+      9'd236:  magnitude = 11'd2003;
+      9'd237:  magnitude = 11'd2005;
+      9'd238:  magnitude = 11'd2008;
+      9'd239:  magnitude = 11'd2010;
+      9'd240:  magnitude = 11'd2012;
+      9'd241:  magnitude = 11'd2014;
+      9'd242:  magnitude = 11'd2016;
+      9'd243:  magnitude = 11'd2018;
+      9'd244:  magnitude = 11'd2020;
+      9'd245:  magnitude = 11'd2022;
+      9'd246:  magnitude = 11'd2024;
+      9'd247:  magnitude = 11'd2026;
+      9'd248:  magnitude = 11'd2027;
+      9'd249:  magnitude = 11'd2029;
+      9'd250:  magnitude = 11'd2031;
+      9'd251:  magnitude = 11'd2032;
+      9'd252:  magnitude = 11'd2033;
+      9'd253:  magnitude = 11'd2035;
+      9'd254:  magnitude = 11'd2036;
+      9'd255:  magnitude = 11'd2037;
+      9'd256:  magnitude = 11'd2038;
+      9'd257:  magnitude = 11'd2039;
+      9'd258:  magnitude = 11'd2040;
+      9'd259:  magnitude = 11'd2041;
+      9'd260:  magnitude = 11'd2042;
+      9'd261:  magnitude = 11'd2043;
+      9'd262:  magnitude = 11'd2044;
+      9'd263:  magnitude = 11'd2044;
+      9'd264:  magnitude = 11'd2045;
+      9'd265:  magnitude = 11'd2045;
+      9'd266:  magnitude = 11'd2046;
+      9'd267:  magnitude = 11'd2046;
+      9'd268:  magnitude = 11'd2046;
+      9'd269:  magnitude = 11'd2047;
+      9'd270:  magnitude = 11'd2047;
+      9'd271:  magnitude = 11'd2047;
+      9'd272:  magnitude = 11'd2047;
+      default: magnitude = 'x;
+    endcase
+  end
 
 endmodule
