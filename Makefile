@@ -30,6 +30,7 @@ include flow/avezzano_dsc.mk
 # =============================================================================
 
 include tests/reset_xstate.mk
+include tests/scan_shift.mk
 
 # =============================================================================
 # Continuous integration

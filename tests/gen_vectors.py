@@ -1414,6 +1414,367 @@ RUNS = {
 
 
 # =============================================================================
+# Partition runs on the channel's own ports
+# =============================================================================
+
+# A request, its answer two cycles later, then the next request
+REQUEST_SPACING = 3
+
+# Outputs are judged from cycle 2, once the reset register, low in cycle 1,
+# has reset every other register
+FIRST_CHECKED = 2
+
+# Info word that marks vectors for the partition's own testbench
+PORT_LAYOUT = 0x50415254
+
+SEED_WIDTH = 23
+
+
+@dataclasses.dataclass
+class PortSegment:
+    low: int
+    seed: int = 0
+    length: int = 0
+    requests: dict = None
+    sources: list = None
+    references: list = None
+
+    def __post_init__(self):
+        self.requests = {}
+        self.sources = []
+        self.references = []
+
+
+class PortScenario:
+    """Stimulus on the partition's ports, in segments that begin with rst_n low.
+
+    Cycle 0 of a segment is the first with the reset register high. In cycle
+    -1 rst_n is high and the reset register still low, and in the cycles
+    before it rst_n is low.
+    """
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.segments = []
+        self.cursor = 0
+
+    @property
+    def current(self):
+        return self.segments[-1]
+
+    def reset(self, low):
+        if low < 1:
+            raise ValueError(f"{self.name}: rst_n low for {low} cycles")
+        self.segments.append(PortSegment(low, seed=self.seed * 31 + len(self.segments)))
+        self.cursor = 0
+
+    def request(self, cycle, write, word, data=0):
+        segment = self.current
+        if cycle < -segment.low - 1:
+            raise ValueError(f"{self.name}: request at cycle {cycle} lies before the segment")
+        for other in segment.requests:
+            if abs(other - cycle) < REQUEST_SPACING:
+                raise ValueError(f"{self.name}: requests at cycles {other} and {cycle} overlap")
+        segment.requests[cycle] = (1 if write else 0, word, data & MASK32)
+        self.cursor = max(self.cursor, cycle + REQUEST_SPACING)
+        return cycle
+
+    def write(self, word, data, cycle=None):
+        return self.request(self.cursor if cycle is None else cycle, 1, word, data)
+
+    def read(self, word, cycle=None):
+        return self.request(self.cursor if cycle is None else cycle, 0, word)
+
+    # The write of a request in cycle c acts at the edge that ends cycle c + 1
+    def write_acting(self, frame, position, word, data):
+        return self.write(word, data, at(frame, position) - 1)
+
+    def source(self, cycle, source):
+        self.current.sources.append((cycle, source))
+
+    # Frequencies in fs/1088 for nco_ref from the given cycle, or None for
+    # random references
+    def references(self, cycle, frequencies):
+        self.current.references.append((cycle, frequencies))
+
+    def finish(self, length):
+        last = max(self.current.requests, default=-1)
+        if last + REQUEST_SPACING > length:
+            raise ValueError(f"{self.name}: request at cycle {last} is not answered by cycle {length}")
+        self.current.length = length
+
+
+def at(frame, position):
+    return frame * FRAME + position
+
+
+def random_references(rng):
+    refs = []
+    for spur in range(model.N_SPUR):
+        refs.append([(rng.randint(-2047, 2047), rng.randint(-2047, 2047)) for _ in range(4)])
+    return refs
+
+
+def pack_port_inputs(samples, valid, rst_n, request, refs):
+    word = pack_samples(samples, valid) | (rst_n << 57)
+    if request is not None:
+        write, address, data = request
+        word |= (1 << 58) | (write << 59) | (address << 60) | (data << 66)
+    return word | (model.pack_nco_ref(refs) << 128)
+
+
+def pack_port_outputs(out, check):
+    if out["reg_rdata"] is None:
+        raise ValueError("read of a word that was never written")
+    return (out["ser_data"] | (out["adc_dither"] << 64) | (out["ser_valid"] << 80) | (out["reg_ack"] << 81)
+            | (check << 82) | (out["reg_rdata"] << 96))
+
+
+def simulate_ports(scenario):
+    ram = [None] * model.RAM_WORDS
+    unit = model.Channel(ram)
+    stimulus = []
+    expected = []
+    reset_register = 0
+
+    for segment in scenario.segments:
+        rng = random.Random(segment.seed)
+        sources = sorted(segment.sources, key=lambda item: item[0])
+        references = sorted(segment.references, key=lambda item: item[0])
+        source = Source(quiet=True)
+        frequencies = [0] * model.N_SPUR
+        codes = []
+
+        for cycle in range(-segment.low - 1, segment.length):
+            rst_n = 0 if cycle < -1 else 1
+            out = unit.outputs()
+            while sources and sources[0][0] <= cycle:
+                source = sources.pop(0)[1]
+            while references and references[0][0] <= cycle:
+                frequencies = references.pop(0)[1]
+
+            # Converter samples, and noise while the channel is in reset
+            if cycle < 0:
+                samples = [rng.randint(-8192, 8191) for _ in range(4)]
+                valid = 1
+            else:
+                for phase in range(4):
+                    codes.append((out["adc_dither"] >> (4 * phase)) & 0xF)
+                levels = []
+                for phase in range(4):
+                    position = 4 * cycle + phase - source.delay
+                    code = codes[position] if position >= 0 else model.CODE_ZERO
+                    levels.append(code - model.CODE_ZERO)
+                samples, valid = converter_samples(source, cycle, levels, rng)
+            if frequencies is None:
+                refs = random_references(rng)
+            else:
+                refs = model.nco_references(cycle, frequencies)
+
+            # One clock; with the reset register low every register takes
+            # its reset value, and the SRAM keeps what it holds
+            request = segment.requests.get(cycle)
+            unit.step(samples, valid, refs, request)
+            if not reset_register:
+                unit.reset()
+            stimulus.append(pack_port_inputs(samples, valid, rst_n, request, refs))
+            expected.append(pack_port_outputs(out, int(len(expected) >= FIRST_CHECKED)))
+            reset_register = rst_n
+
+    return scenario.name, stimulus, expected
+
+
+def fill_plans(scenario, rng, plans):
+    for plan in plans:
+        word = rng.getrandbits(64)
+        scenario.write(model.REG_WDATA_LO, word & MASK32)
+        scenario.write(model.REG_WDATA_HI, word >> 32)
+        scenario.write(model.REG_COMMAND, command_word(model.OP_WORD_WRITE, plan))
+
+
+def read_coefficients(scenario):
+    scenario.read(model.REG_STATUS)
+    scenario.read(model.REG_GAIN)
+    for word in range(2 * model.N_SPUR):
+        scenario.read(model.REG_SPUR_BASE + word)
+
+
+def port_source(rng, bins, delay, gain=37.0):
+    spurs = tuple((frequency, rng.uniform(60.0, 150.0), rng.uniform(0.0, 2.0 * math.pi)) for frequency in bins)
+    tones = ((rng.choice((97, 211, 389)), rng.uniform(20.0, 60.0), rng.uniform(0.0, 6.28)),)
+    return Source(gain=gain, delay=delay, spurs=spurs, tones=tones, noise=1.5)
+
+
+def run_frame_edges():
+    """Commands and configuration that act at the frame edge, resets at the ports."""
+    scenario = PortScenario("frame_edges", 101)
+    rng = random.Random(101)
+    bins = spur_bins((136, 48))
+    delay = 23
+    scenario.reset(4)
+    scenario.source(0, port_source(rng, bins, delay))
+    scenario.references(0, bins)
+
+    # Configuration and stored plans
+    scenario.cursor = 4
+    scenario.write(model.REG_DELAY, delay)
+    scenario.write(model.REG_SEED, rng.randrange(1, 1 << SEED_WIDTH))
+    scenario.write(model.REG_STEP, step_word(10, 6))
+    scenario.write(model.REG_CONTROL, CONTROL_ALL)
+    fill_plans(scenario, rng, range(4, 12))
+
+    # LOAD, SAVE and CLEAR whose write acts at the edge ending positions 268
+    # to 271: from 269 on they wait for the following frame
+    frame = 3
+    for index, op in enumerate((model.OP_SAVE, model.OP_LOAD, model.OP_CLEAR)):
+        for offset, position in enumerate((268, 269, 270, 271)):
+            plan = 4 * index + offset
+            scenario.write_acting(frame, position, model.REG_COMMAND, command_word(op, plan))
+            scenario.cursor = at(frame + 1, 20)
+            read_coefficients(scenario)
+            scenario.cursor = at(frame + 2, 20)
+            read_coefficients(scenario)
+            if op == model.OP_SAVE:
+                scenario.write(model.REG_COMMAND, command_word(model.OP_WORD_READ, plan))
+                scenario.read(model.REG_RDATA_LO)
+                scenario.read(model.REG_RDATA_HI)
+            frame += 2
+
+    # A command at the edge of the last SRAM access of a running one is
+    # dropped, and one a cycle later is taken
+    for op, plan, done in ((model.OP_SAVE, 2, at(1, 2)), (model.OP_LOAD, 5, at(0, 272)),
+                           (model.OP_CLEAR, 0, at(0, 272))):
+        for late in (0, 1):
+            scenario.write_acting(frame, 100, model.REG_COMMAND, command_word(op, plan))
+            scenario.write(model.REG_COMMAND, command_word(model.OP_WORD_READ, 9 + late),
+                           at(frame, done) - 2 + late)
+            scenario.read(model.REG_STATUS)
+            scenario.write(model.REG_STATUS, CHANNEL_OVERRUN)
+            scenario.read(model.REG_RDATA_LO)
+            scenario.read(model.REG_STATUS)
+            frame += 2
+
+    # Configuration written at the edges ending positions 270 and 271
+    changes = ((model.REG_CONTROL, CONTROL_DITHER | CONTROL_GAIN, CONTROL_ALL),
+               (model.REG_SEED, rng.randrange(1, 1 << SEED_WIDTH), 0),
+               (model.REG_DELAY, 40, delay),
+               (model.REG_STEP, step_word(6, 4), step_word(10, 6)),
+               (model.REG_SEED, rng.randrange(1, 1 << SEED_WIDTH), rng.randrange(1, 1 << SEED_WIDTH)),
+               (model.REG_CONTROL, 0, CONTROL_ALL))
+    for word, first, second in changes:
+        scenario.write_acting(frame, 270, word, first)
+        scenario.write_acting(frame + 1, 271, word, second)
+        scenario.read(word)
+        frame += 2
+
+    # Every word of the register bus
+    scenario.cursor = at(frame, 10)
+    for word in range(64):
+        scenario.read(word)
+    scenario.write(model.REG_COMMAND, command_word(model.OP_SAVE, 30))
+    frame += 2
+
+    # rst_n alone in mid-traffic: requests while the reset register is low
+    # are not taken, the SRAM keeps the saved plan
+    scenario.finish(at(frame, 133))
+    scenario.reset(6)
+    scenario.source(0, port_source(rng, bins, delay))
+    scenario.references(0, bins)
+    scenario.write(model.REG_CONTROL, CONTROL_ALL, -5)
+    scenario.write(model.REG_WDATA_LO, 0x12345678, -1)
+    scenario.read(model.REG_WDATA_LO, 2)
+    scenario.read(model.REG_CONTROL)
+    scenario.write(model.REG_DELAY, delay)
+    scenario.write(model.REG_STEP, step_word(10, 6))
+    scenario.write(model.REG_CONTROL, CONTROL_DITHER | CONTROL_GAIN)
+    scenario.write(model.REG_COMMAND, command_word(model.OP_LOAD, 30))
+    scenario.cursor = at(1, 20)
+    read_coefficients(scenario)
+    scenario.write(model.REG_CONTROL, CONTROL_ALL)
+
+    # The shortest reset, and an access in its first cycle after
+    scenario.finish(at(3, 77))
+    scenario.reset(1)
+    scenario.source(0, port_source(rng, bins, 0, gain=20.0))
+    scenario.references(0, None)
+    scenario.references(at(1, 0), bins)
+    scenario.write(model.REG_WDATA_HI, 0x0BADCAFE, 0)
+    scenario.read(model.REG_WDATA_HI)
+    scenario.write(model.REG_STEP, step_word(9, 5))
+    scenario.write(model.REG_CONTROL, CONTROL_ALL)
+    scenario.finish(at(3, 0))
+    return scenario
+
+
+def random_request(scenario, rng):
+    kind = rng.random()
+    if kind < 0.25:
+        scenario.read(rng.randrange(64))
+    elif kind < 0.37:
+        scenario.write(model.REG_CONTROL, rng.getrandbits(32))
+    elif kind < 0.45:
+        unused_bits = rng.getrandbits(32) & 0xFFFFE0E0
+        scenario.write(model.REG_STEP, step_word(rng.randint(4, 16), rng.randint(2, 12)) | unused_bits)
+    elif kind < 0.50:
+        scenario.write(model.REG_DELAY, rng.getrandbits(32))
+    elif kind < 0.55:
+        scenario.write(model.REG_SEED, rng.choice((0, rng.getrandbits(32))))
+    elif kind < 0.72:
+        unused_bits = rng.getrandbits(32) & 0xFFFF80F8
+        scenario.write(model.REG_COMMAND, command_word(rng.getrandbits(3), rng.getrandbits(7)) | unused_bits)
+    elif kind < 0.80:
+        scenario.write(model.REG_STATUS, rng.getrandbits(32))
+    elif kind < 0.90:
+        scenario.write(rng.choice((model.REG_WDATA_LO, model.REG_WDATA_HI)), rng.getrandbits(32))
+    else:
+        unlisted = tuple(range(10, 16)) + tuple(range(model.REG_SPUR_BASE + 2 * model.N_SPUR, 64))
+        scenario.write(rng.choice(unlisted), rng.getrandbits(32))
+
+
+def run_port_traffic():
+    """Random requests at any frame position, random references, resets."""
+    scenario = PortScenario("port_traffic", 111)
+    rng = random.Random(111)
+    for index in range(3):
+        scenario.reset(rng.randint(2, 9))
+        bins = (rng.randrange(1, FRAME_SAMPLES),) * model.N_SPUR
+        delay = rng.randrange(64)
+        source = port_source(rng, bins, delay, gain=rng.uniform(10.0, 60.0))
+        scenario.source(0, dataclasses.replace(source, gap_rate=0.1))
+        scenario.references(0, bins)
+        scenario.references(at(2, rng.randrange(FRAME)), None)
+        scenario.references(at(3, rng.randrange(FRAME)), bins)
+        scenario.cursor = rng.randrange(0, 3)
+        if index == 0:
+            fill_plans(scenario, rng, range(model.RAM_WORDS))
+        scenario.write(model.REG_DELAY, delay)
+        scenario.write(model.REG_STEP, step_word(10, 6))
+        scenario.write(model.REG_CONTROL, CONTROL_ALL)
+        length = at(rng.randint(5, 7), rng.randint(20, 250))
+        while scenario.cursor < length - 12:
+            scenario.cursor += rng.choice((0, 0, 0, 1, 2, 5, 9, 30))
+            random_request(scenario, rng)
+        scenario.finish(length)
+    return scenario
+
+
+PORT_RUNS = {
+    "frame_edges":  run_frame_edges,
+    "port_traffic": run_port_traffic,
+}
+
+
+def write_port_run(name, stimulus, expected, directory):
+    directory.mkdir(parents=True)
+    if len(stimulus) > MAX_CYCLES:
+        raise ValueError(f"{name}: too large for the testbench arrays")
+    write_hex(directory / "stimulus.hex", stimulus, (128 + 96 * model.N_SPUR) // 4)
+    write_hex(directory / "expected.hex", expected, 32)
+    write_hex(directory / "info.hex", [len(stimulus), model.N_SPUR, PORT_LAYOUT], 8)
+
+
+# =============================================================================
 # Checks of the scenario against its own purpose
 # =============================================================================
 
@@ -1531,10 +1892,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors")
     parser.add_argument("--out", default=str(ROOT / "build" / "vectors"))
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--runs", default=",".join(RUNS))
+    parser.add_argument("--runs", default=",".join(list(RUNS) + list(PORT_RUNS)))
     arguments = parser.parse_args()
 
-    scenarios = [RUNS[name]() for name in arguments.runs.split(",")]
+    names = arguments.runs.split(",")
+    unknown = [name for name in names if name not in RUNS and name not in PORT_RUNS]
+    if unknown:
+        sys.exit(f"gen_vectors: no run named {', '.join(unknown)}")
+    scenarios = [RUNS[name]() for name in names if name in RUNS]
+    port_scenarios = [PORT_RUNS[name]() for name in names if name in PORT_RUNS]
     tasks = []
     for scenario in scenarios:
         for channel in range(CHANNELS):
@@ -1542,7 +1908,9 @@ def main():
     tasks.sort(key=lambda task: -sum(segment.length for segment in task[2]))
 
     with multiprocessing.Pool(arguments.jobs) as pool:
+        port_outcomes = pool.map_async(simulate_ports, port_scenarios, chunksize=1)
         outcomes = pool.map(simulate_channel, tasks, chunksize=1)
+        port_outcomes = port_outcomes.get()
 
     results = {scenario.name: {} for scenario in scenarios}
     reads = {scenario.name: {} for scenario in scenarios}
@@ -1570,6 +1938,15 @@ def main():
         cycles = sum(segment.length for segment in scenario.segments)
         print(f"{scenario.name}: {cycles} cycles, {len(scenario.events)} events, "
               f"{len(scenario.segments)} segments")
+
+    for name, stimulus, expected in port_outcomes:
+        partial = output / (name + ".partial")
+        shutil.rmtree(partial, ignore_errors=True)
+        write_port_run(name, stimulus, expected, partial)
+        shutil.rmtree(output / name, ignore_errors=True)
+        partial.rename(output / name)
+        requests = sum(1 for word in stimulus if (word >> 58) & 1)
+        print(f"{name}: {len(stimulus)} cycles on the partition ports, {requests} requests")
 
 
 if __name__ == "__main__":
