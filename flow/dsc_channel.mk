@@ -8,6 +8,10 @@ CHANNEL_BUILD   := $(CHANNEL_ROOT)/build/dsc_channel
 CHANNEL_RESULTS := $(CHANNEL_BUILD)/results/asap7/dsc_channel/base
 CHANNEL_SYNTH   := $(CHANNEL_BUILD)/synth.odb
 CHANNEL_PLACED  := $(CHANNEL_BUILD)/placed.odb
+CHANNEL_CTS     := $(CHANNEL_BUILD)/cts.odb
+CHANNEL_GRT     := $(CHANNEL_BUILD)/grt.odb
+CHANNEL_ROUTED  := $(CHANNEL_BUILD)/routed.odb
+CHANNEL_FINAL   := $(CHANNEL_BUILD)/final.gds
 
 include $(CHANNEL_FLOW)/sources.mk
 
@@ -48,6 +52,13 @@ CHANNEL_PLACE_INPUTS = $(CHANNEL_FLOW)/place.mk \
                        $(CHANNEL_FLOW)/place_repair.tcl \
                        $(CHANNEL_FLOW)/report.tcl
 
+CHANNEL_CTS_INPUTS = $(CHANNEL_FLOW)/cts.mk \
+                     $(CHANNEL_FLOW)/cts_prepare.tcl \
+                     $(CHANNEL_FLOW)/cts_repair.tcl
+
+CHANNEL_ROUTE_INPUTS = $(CHANNEL_FLOW)/route.mk \
+                       $(CHANNEL_FLOW)/fastroute.tcl
+
 channel_update_hash = { cat $(filter-out FORCE,$^); echo "$(CHANNEL_ORFS)"; } | sha256sum | cut -c1-16 >$@.new \
                         && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
@@ -63,6 +74,14 @@ $(CHANNEL_BUILD)/place.hash: $(CHANNEL_PLACE_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@$(channel_update_hash)
 
+$(CHANNEL_BUILD)/cts.hash: $(CHANNEL_CTS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@$(channel_update_hash)
+
+$(CHANNEL_BUILD)/route.hash: $(CHANNEL_ROUTE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@$(channel_update_hash)
+
 .PHONY: FORCE
 FORCE:
 
@@ -70,27 +89,51 @@ FORCE:
 # Stages
 # =============================================================================
 
-.PHONY: channel-synth channel-floorplan channel-place
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-grt channel-route channel-final
 channel-synth:     $(CHANNEL_SYNTH)
 channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
 channel-place:     $(CHANNEL_PLACED)
+channel-cts:       $(CHANNEL_CTS)
+channel-grt:       $(CHANNEL_GRT)
+channel-route:     $(CHANNEL_ROUTED)
+channel-final:     $(CHANNEL_FINAL)
 
 $(CHANNEL_SYNTH): $(CHANNEL_BUILD)/synth.hash
-	$(CHANNEL_ORFS) clean_synth clean_floorplan clean_place
+	$(CHANNEL_ORFS) clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(CHANNEL_ORFS) synth
 	cp $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_BUILD)/synth.v
 	cp $(CHANNEL_RESULTS)/1_synth.odb $@
 
 $(CHANNEL_BUILD)/floorplan.odb: $(CHANNEL_SYNTH) $(CHANNEL_BUILD)/floorplan.hash
-	$(CHANNEL_ORFS) clean_floorplan clean_place
+	$(CHANNEL_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(CHANNEL_ORFS) do-floorplan
 	cp $(CHANNEL_RESULTS)/2_floorplan.odb $@
 
 $(CHANNEL_PLACED): $(CHANNEL_BUILD)/floorplan.odb $(CHANNEL_BUILD)/place.hash
-	$(CHANNEL_ORFS) clean_place
+	$(CHANNEL_ORFS) clean_place clean_cts clean_route clean_finish
 	$(CHANNEL_ORFS) do-place
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_FLOW)/report.tcl RUN_LOG_NAME_STEM=3_report
 	cp $(CHANNEL_RESULTS)/3_place.odb $@
+
+$(CHANNEL_CTS): $(CHANNEL_PLACED) $(CHANNEL_BUILD)/cts.hash
+	$(CHANNEL_ORFS) clean_cts clean_route clean_finish
+	$(CHANNEL_ORFS) do-cts
+	cp $(CHANNEL_RESULTS)/4_cts.odb $@
+
+$(CHANNEL_GRT): $(CHANNEL_CTS) $(CHANNEL_BUILD)/route.hash
+	$(CHANNEL_ORFS) clean_route clean_finish
+	$(CHANNEL_ORFS) do-grt
+	cp $(CHANNEL_RESULTS)/5_1_grt.odb $@
+
+$(CHANNEL_ROUTED): $(CHANNEL_GRT)
+	$(CHANNEL_ORFS) clean_finish
+	$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(CHANNEL_RESULTS)/5_route.odb $@
+
+$(CHANNEL_FINAL): $(CHANNEL_ROUTED)
+	$(CHANNEL_ORFS) do-finish
+	$(CHANNEL_ORFS) do-gds
+	cp $(CHANNEL_RESULTS)/6_final.gds $@
 
 # =============================================================================
 # Floorplan and scan targets

@@ -137,3 +137,19 @@ workload = "test=workload"
 [[macro]]
 name  = "dsc_pll"
 model = ["views/dsc_pll_model.sv"]
+
+# =============================================================================
+# Coverage
+# =============================================================================
+
+# Commands and resets on exact partition cycles, which the bridge cannot place
+[[extra_bench]]
+top       = "dsc_channel_tb"
+files     = ["tb/dsc_channel_tb.sv"]
+plusargs  = ["+test=frame_edges", "+test=port_traffic"]
+timescale = "1ns/1ps"
+
+[[coverage.exclude]]
+module = "dsc_spur_list"
+text   = ["default: state_next = IDLE;"]
+reason = "the state register takes only the eleven named codes after reset, so no input reaches the default item"

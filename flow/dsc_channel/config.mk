@@ -48,3 +48,5 @@ export ADDER_MAP_FILE =
 
 include $(CHANNEL_FLOW_DIR)/floorplan.mk
 include $(CHANNEL_FLOW_DIR)/place.mk
+include $(CHANNEL_FLOW_DIR)/cts.mk
+include $(CHANNEL_FLOW_DIR)/route.mk
