@@ -31,6 +31,7 @@ include flow/avezzano_dsc.mk
 
 include tests/reset_xstate.mk
 include tests/scan_shift.mk
+include tests/check_targets.mk
 
 # =============================================================================
 # Continuous integration
