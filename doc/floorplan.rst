@@ -267,6 +267,41 @@ keep-out, a converter pin is on the north edge and there are no scan ports.
 ``make channel-check-floorplan-bad`` passes only when the check fails on each
 of them.
 
+1.11 Clock tree and routing
+---------------------------
+
+The clock tree is built of ``BUFx12``, ``BUFx8`` and ``BUFx6f`` on M4 and M5,
+in clusters of up to 20 sinks within 40 um. The SRAM's clock pin is held out
+of the tree and then joined to the leaf net of the nearest register whose
+path to the clock port holds buffers alone, so that the SRAM is clocked with
+the registers and never behind a clock gate. The constraints are read again
+once the tree stands, so that the port budgets count from the registers'
+mean clock arrival, and timing is then repaired at both corners with 10 ps
+of setup and 12 ps of hold margin.
+
+Global routing takes 45% of M2, 30% of M3 and 20% of M4 and M5 as reserve.
+Antennas are repaired after global and after detailed routing. The table
+below gives the routed partition of run channel_14.
+
+==================================  ============  ==============
+Figure                              Target        Routed
+==================================  ============  ==============
+Setup WNS, func, slow corner        0 ps          +27.0 ps
+Hold WNS, func, fast corner         0 ps          +8.7 ps
+Mean register clock arrival, SS                   207 ps
+Mean register clock arrival, FF                   117 ps
+Clock skew                                        21.8 ps
+Routing and DRC violations          0             0
+Static IR drop, VDD                 0.5%          0.26%
+Utilization                         54%           50.1%
+SLVT share of cells                 28% at most   15.9%
+==================================  ============  ==============
+
+The tree and repair grew the placed area by 3.6%, a third of the 12% the
+outline allowed, so the routed utilization stays at 50.1%. A core of 54.0 x
+112.32 um in a die of 56.16 x 114.48 um would hold the same cells at about
+54%.
+
 2 Top
 =====
 
@@ -455,6 +490,16 @@ M9       1.6          10.8        vertical    core, less the keep-out
 Each pair of VDD and VSS straps on M8 and M9 is 5.4 um apart, centre to
 centre. The M9 straps are the supply pins. The V5 to V8 arrays use a cut
 pitch of 0.114 um, which keeps their cuts as far apart as the deck requires.
+
+The core supply comes from bumps over the M9 straps. VDD and VSS bumps of
+16 um stand on a 50 um grid each, the VSS grid offset from the VDD grid by
+25 um both ways, with the first VDD bump at (20, 18) um and the first VSS bump
+at (45, 43) um. Bumps whose pads would reach the PLL keep-out are left out,
+which leaves 40 VDD and 29 VSS bumps. Each bump feeds every M9 strap of its
+net that runs under its pad, at five points 4 um apart along the strap.
+``flow/avezzano_dsc/bump_sources.tcl`` writes these feed points from the
+floorplan into the sign-off configuration, and the PLL's ``VDD_PLL`` and
+``VSS_PLL`` are fed over their own M9 pins from the PLL's dedicated bumps.
 
 2.7 Routing layers
 ------------------

@@ -7,12 +7,19 @@ TOP_FLOW    := $(TOP_ROOT)/flow/avezzano_dsc
 TOP_BUILD   := $(TOP_ROOT)/build/avezzano_dsc
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/avezzano_dsc/base
 TOP_VIEWS   := $(TOP_BUILD)/channel_views
+TOP_EARLY_VIEWS := $(TOP_BUILD)/channel_views_placed
 
 TOP_SYNTH  := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED := $(TOP_RESULTS)/3_place.odb
 
-# The partition's placed database, as its own flow leaves it
-CHANNEL_PLACED ?= $(TOP_ROOT)/build/dsc_channel/placed.odb
+TOP_CTS    := $(TOP_BUILD)/cts.odb
+TOP_GRT    := $(TOP_BUILD)/grt.odb
+TOP_ROUTED := $(TOP_BUILD)/routed.odb
+TOP_FINAL  := $(TOP_BUILD)/final.gds
+
+# The partition's final database and parasitics, as its own flow leaves them
+CHANNEL_FINAL_DB   ?= $(TOP_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base/6_final.odb
+CHANNEL_FINAL_SPEF ?= $(TOP_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base/6_final.spef
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -25,18 +32,24 @@ TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
              DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
              WORK_HOME=$(TOP_BUILD) \
              CHANNEL_VIEWS=$(TOP_VIEWS) \
-             NUM_CORES=4 \
+             NUM_CORES=8 \
              DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # The partition's views are written in the partition's own flow settings,
 # which name its libraries, with logs kept under the top's build folder
-TOP_VIEW_ORFS = env -u MAKEFLAGS -u MAKELEVEL CHANNEL_PLACED=$(CHANNEL_PLACED) \
-                  CHANNEL_VIEWS=$(TOP_VIEWS) TOP_FLOW_DIR=$(TOP_FLOW) \
+TOP_VIEW_ORFS = env -u MAKEFLAGS -u MAKELEVEL TOP_FLOW_DIR=$(TOP_FLOW) \
                   $(MAKE) --no-print-directory \
                   -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(TOP_ROOT)/flow/dsc_channel/config.mk \
-                  WORK_HOME=$(TOP_VIEWS)/work \
                   NUM_CORES=4
+
+# Synthesis takes only the partition's ports from its views, so it reads
+# views of the placed partition and can start before the partition is
+# routed. Floorplan onwards read the final partition's views.
+TOP_FINAL_VIEWS_ORFS = $(TOP_VIEW_ORFS) WORK_HOME=$(TOP_VIEWS)/work CHANNEL_VIEWS=$(TOP_VIEWS) \
+                         CHANNEL_VIEW_DB=$(CHANNEL_FINAL_DB) CHANNEL_VIEW_SPEF=$(CHANNEL_FINAL_SPEF)
+TOP_EARLY_VIEWS_ORFS = $(TOP_VIEW_ORFS) WORK_HOME=$(TOP_EARLY_VIEWS)/work CHANNEL_VIEWS=$(TOP_EARLY_VIEWS) \
+                         CHANNEL_VIEW_DB=$(CHANNEL_PLACED) CHANNEL_VIEW_SPEF=
 
 # =============================================================================
 # Stage inputs
@@ -46,12 +59,14 @@ TOP_VIEW_ORFS = env -u MAKEFLAGS -u MAKELEVEL CHANNEL_PLACED=$(CHANNEL_PLACED) \
 TOP_SDC = $(TOP_ROOT)/constraints/avezzano_dsc.flow.sdc \
           $(TOP_ROOT)/constraints/avezzano_dsc.func.sdc
 
-TOP_VIEW_INPUTS = $(CHANNEL_PLACED) \
-                  $(TOP_FLOW)/channel_views.tcl \
-                  $(TOP_FLOW)/channel_view.sdc
+TOP_VIEW_SCRIPTS = $(TOP_FLOW)/channel_views.tcl \
+                   $(TOP_FLOW)/channel_view.sdc
+
+TOP_VIEW_INPUTS       = $(CHANNEL_FINAL) $(TOP_VIEW_SCRIPTS)
+TOP_EARLY_VIEW_INPUTS = $(CHANNEL_PLACED) $(TOP_VIEW_SCRIPTS)
 
 TOP_SYNTH_INPUTS = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)) \
-                   $(TOP_VIEWS)/dsc_channel_tt.lib \
+                   $(TOP_EARLY_VIEWS)/dsc_channel_tt.lib \
                    $(TOP_ROOT)/views/dsc_pll_tt.lib \
                    $(TOP_SDC) \
                    $(TOP_FLOW)/config.mk \
@@ -76,10 +91,25 @@ TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.hash \
                    $(TOP_FLOW)/port_buffers.tcl \
                    $(TOP_FLOW)/report.tcl
 
+TOP_CTS_INPUTS = $(TOP_FLOW)/cts.mk \
+                 $(TOP_FLOW)/cts_prepare.tcl \
+                 $(TOP_FLOW)/cts_repair.tcl \
+                 $(TOP_FLOW)/clock_report.tcl \
+                 $(TOP_ROOT)/flow/common/clock_leaf.tcl
+
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/route.mk \
+                   $(TOP_FLOW)/fastroute.tcl \
+                   $(TOP_FLOW)/layer_rc.tcl \
+                   $(TOP_FLOW)/pll_nets.tcl
+
 top_update_hash = cat $(filter-out FORCE,$^) | sha256sum | cut -c1-16 >$@.new \
                     && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 $(TOP_BUILD)/views.hash: $(TOP_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@$(top_update_hash)
+
+$(TOP_BUILD)/early_views.hash: $(TOP_EARLY_VIEW_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@$(top_update_hash)
 
@@ -95,6 +125,14 @@ $(TOP_BUILD)/place.hash: $(TOP_PLACE_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@$(top_update_hash)
 
+$(TOP_BUILD)/cts.hash: $(TOP_CTS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@$(top_update_hash)
+
+$(TOP_BUILD)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@$(top_update_hash)
+
 .PHONY: FORCE
 FORCE:
 
@@ -102,31 +140,42 @@ FORCE:
 # Partition views
 # =============================================================================
 
-.PHONY: top-views
-top-views: $(TOP_VIEWS)/dsc_channel.lef
+.PHONY: top-views top-early-views
+top-views:       $(TOP_VIEWS)/dsc_channel.lef
+top-early-views: $(TOP_EARLY_VIEWS)/dsc_channel.lef
 
 # One session for each corner, so that each view keeps its own corner's
 # clock-to-output
 $(TOP_VIEWS)/dsc_channel.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/dsc_channel_$(corner).lib) &: $(TOP_BUILD)/views.hash
 	@mkdir -p $(TOP_VIEWS)
-	$(TOP_VIEW_ORFS) run CHANNEL_CORNER=ss RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ss
-	$(TOP_VIEW_ORFS) run CHANNEL_CORNER=tt RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_tt
-	$(TOP_VIEW_ORFS) run CHANNEL_CORNER=ff RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ff
+	$(TOP_FINAL_VIEWS_ORFS) run CHANNEL_CORNER=ss RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ss
+	$(TOP_FINAL_VIEWS_ORFS) run CHANNEL_CORNER=tt RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_tt
+	$(TOP_FINAL_VIEWS_ORFS) run CHANNEL_CORNER=ff RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ff
+
+$(TOP_EARLY_VIEWS)/dsc_channel.lef $(foreach corner,ss tt ff,$(TOP_EARLY_VIEWS)/dsc_channel_$(corner).lib) &: $(TOP_BUILD)/early_views.hash
+	@mkdir -p $(TOP_EARLY_VIEWS)
+	$(TOP_EARLY_VIEWS_ORFS) run CHANNEL_CORNER=ss RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ss
+	$(TOP_EARLY_VIEWS_ORFS) run CHANNEL_CORNER=tt RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_tt
+	$(TOP_EARLY_VIEWS_ORFS) run CHANNEL_CORNER=ff RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ff
 
 # =============================================================================
 # Stages
 # =============================================================================
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth:     $(TOP_SYNTH)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_PLACED)
+top-cts:       $(TOP_CTS)
+top-grt:       $(TOP_GRT)
+top-route:     $(TOP_ROUTED)
+top-final:     $(TOP_FINAL)
 
 # Each stage clears only its own results. A later stage reruns when its hash
 # changes or its own result is missing.
 $(TOP_SYNTH): $(TOP_BUILD)/synth.hash
 	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	$(TOP_ORFS) CHANNEL_VIEWS=$(TOP_EARLY_VIEWS) do-yosys-canonicalize do-yosys
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.hash
 	$(TOP_ORFS) clean_floorplan
@@ -136,6 +185,26 @@ $(TOP_PLACED): $(TOP_BUILD)/place.hash | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report.tcl RUN_LOG_NAME_STEM=3_report
+
+$(TOP_CTS): $(TOP_PLACED) $(TOP_BUILD)/cts.hash
+	$(TOP_ORFS) clean_cts clean_route clean_finish
+	$(TOP_ORFS) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP_GRT): $(TOP_CTS) $(TOP_BUILD)/route.hash
+	$(TOP_ORFS) clean_route clean_finish
+	$(TOP_ORFS) do-grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_ROUTED): $(TOP_GRT)
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_FINAL): $(TOP_ROUTED)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 # =============================================================================
 # Floorplan check
@@ -149,3 +218,15 @@ top-check: $(TOP_PLACED)
 	python3 $(TOP_ROOT)/tests/check_floorplan_top.py --flow $(TOP_FLOW) --db $(TOP_PLACED)
 	! python3 $(TOP_ROOT)/tests/check_floorplan_top.py --flow $(TOP_BAD_CASE) --db $(TOP_BAD_CASE)/top.def \
 	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $(TOP_BAD_CASE)/macros.lef >/dev/null
+
+# =============================================================================
+# Bump plan
+# =============================================================================
+
+# The feed points written from the floorplan must stand unchanged in the
+# sign-off configuration
+.PHONY: top-bump-sources
+top-bump-sources: $(TOP_RESULTS)/2_floorplan.odb
+	BUMP_DATABASE=$< BUMP_SOURCES=$(TOP_BUILD)/bump_sources.toml \
+	  openroad -no_splash -exit $(TOP_FLOW)/bump_sources.tcl
+	! grep -v -x -F -f $(TOP_ROOT)/signoff/avezzano_dsc.toml $(TOP_BUILD)/bump_sources.toml

@@ -22,3 +22,5 @@ top_place_08,2026-12-20,6792fdc,top,placement,209.2,0.0,4.1,0.0992,,1522.9,10442
 top_place_09,2026-12-20,6792fdc,top,placement,204.9,0.0,3.8,0.0992,,1523.9,10445,"case on test_mode lifted for repair, 122 ps at the clock mux; scan inputs into partitions up to 552 ps, unjudged"
 top_place_10,2026-12-20,6792fdc,top,placement,214.3,0.0,2.9,0.0993,,1521.3,10455,"320 ps slew limit on the whole design; partition inputs met; 227 pass-through ports over it; early sign-off PARTIAL"
 top_place_11,2026-12-20,d9fb151,top,placement,220.0,0.0,4.4,0.0997,,1512.8,10517,"partition at 56.16 x 123.12 um (channel_12); die 332.64 x 276.48 um, 1.203:1; floorplan check passes"
+channel_13,2026-12-20,c62aaed,partition,clock tree,,,,,,,,"stopped: SRAM clock hook looked flops up by escaped timer names (invalid command NULL); now walks the database"
+channel_14,2026-12-20,c62aaed,partition,routed,27.0,0.0,8.7,0,0,2870.3,22110,"first routed partition; sign-off passes all but record; utilization 50.1% against 54%"

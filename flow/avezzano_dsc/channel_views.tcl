@@ -11,10 +11,21 @@ foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 
-read_db $::env(CHANNEL_PLACED)
+read_db $::env(CHANNEL_VIEW_DB)
 read_sdc $::env(TOP_FLOW_DIR)/channel_view.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed partition brings its extracted parasitics and its built tree. A
+# placed one, whose views serve the top's synthesis alone, is estimated.
+if {$::env(CHANNEL_VIEW_SPEF) ne ""} {
+  read_spef $::env(CHANNEL_VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# write_timing_model counts source latency into the model
+set_clock_latency -source 0 [all_clocks]
 
 # One corner in the session, or the fast view takes the slow corner's
 # clock-to-output

@@ -73,3 +73,5 @@ export SYNTH_MEMORY_MAX_BITS = 5632
 
 include $(TOP_FLOW_DIR)/floorplan.mk
 include $(TOP_FLOW_DIR)/place.mk
+include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/route.mk

@@ -66,6 +66,28 @@ dict for {channel inst} $partitions {
   $inst setPlacementStatus FIRM
 }
 
+# The partition's abstract blocks M1 to M5 only as far as its core's east
+# edge, which would leave a strip 1.08 um wide open to the top's lower
+# layers. Each strip is blocked here, so that only M6 and M7 cross a
+# partition. No partition pin lies on the east edge.
+foreach layer {M1 M2 M3 M4 M5} {
+  set covered 0
+  foreach obstruction [$master getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq $layer} {
+      set covered [expr {max($covered, [$obstruction xMax])}]
+    }
+  }
+  if {$covered >= [$master getWidth]} {
+    continue
+  }
+  dict for {channel inst} $partitions {
+    lassign [$inst getLocation] inst_x inst_y
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$inst_x + $covered}] $inst_y \
+      [expr {$inst_x + [$master getWidth]}] [expr {$inst_y + [$master getHeight]}]
+  }
+}
+
 set partition_east  [expr {[ord::microns_to_dbu $origin_x] + 3 * [ord::microns_to_dbu $column_pitch] + [$master getWidth]}]
 set partition_north [expr {[ord::microns_to_dbu $origin_y] + [ord::microns_to_dbu $row_pitch] + [$master getHeight]}]
 if {$partition_north > [$core yMax]} {

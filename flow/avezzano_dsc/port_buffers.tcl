@@ -53,3 +53,38 @@ foreach port [$block getBTerms] {
   lappend buffered [$port getName]
 }
 utl::info FLW 961 "Port buffers on [llength $buffered] inputs: [join $buffered {, }]."
+
+# =============================================================================
+# Port buffers held at their pins
+# =============================================================================
+
+# Global placement draws each converter and serializer port buffer to the
+# partition pin it serves, up to 145 um from its port, and the buffer then
+# drives the port across the other row with 380 ps of slew. Each buffer that
+# alone loads or drives a port moves beside its pin, and repair then buffers
+# the long net on the partition's side. Legalization moves it a few sites.
+set moved 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
+    continue
+  }
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst   [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+
+  set box [$port getBBox]
+  set x   [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+  set x   [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y   [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 962 "Port buffers moved beside their pins: $moved."
