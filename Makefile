@@ -48,7 +48,8 @@ check: channel-check-floorplan reset-xstate reset-xstate-bad
 
 early: $(CHANNEL_PLACED) $(TOP_SYNTH)
 	signoff run $(SIGNOFF_CHANNEL) --early $(CHANNEL_PLACED) --out build/signoff/early_channel
-	signoff run $(SIGNOFF_TOP) --early $(TOP_SYNTH) --out build/signoff/early_top
+	signoff run $(SIGNOFF_TOP) --early $(TOP_SYNTH) -D channel_views=build/avezzano_dsc/channel_views_placed \
+	  --out build/signoff/early_top
 
 # =============================================================================
 # Sign-off of every level

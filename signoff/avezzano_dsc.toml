@@ -6,6 +6,10 @@ include  = "signoff/avezzano_dsc.limits.toml"
 design   = "designs/avezzano_dsc.json"
 patience = 4
 
+# Views of the routed partition; the early run takes those of the placed one
+[vars]
+channel_views = "build/avezzano_dsc/channel_views"
+
 # =============================================================================
 # Views from the flow
 # =============================================================================
@@ -146,9 +150,9 @@ model = ["views/dsc_pll_model.sv"]
 
 [[macro]]
 name = "dsc_channel"
-lef  = "build/avezzano_dsc/channel_views/dsc_channel.lef"
+lef  = "$channel_views/dsc_channel.lef"
 gds  = "build/dsc_channel/results/asap7/dsc_channel/base/6_final.gds"
-lib  = { slow = "build/avezzano_dsc/channel_views/dsc_channel_ss.lib", typical = "build/avezzano_dsc/channel_views/dsc_channel_tt.lib", fast = "build/avezzano_dsc/channel_views/dsc_channel_ff.lib" }
+lib  = { slow = "$channel_views/dsc_channel_ss.lib", typical = "$channel_views/dsc_channel_tt.lib", fast = "$channel_views/dsc_channel_ff.lib" }
 
 # =============================================================================
 # Scan
