@@ -32,6 +32,7 @@ include flow/avezzano_dsc.mk
 include tests/reset_xstate.mk
 include tests/scan_shift.mk
 include tests/check_targets.mk
+include tests/flat_timing.mk
 
 # =============================================================================
 # Continuous integration
@@ -55,9 +56,22 @@ early: $(CHANNEL_PLACED) $(TOP_SYNTH)
 # Sign-off of every level
 # =============================================================================
 
-signoff:
-	signoff run $(SIGNOFF_CHANNEL)
-	signoff run $(SIGNOFF_TOP)
+# Every level from its sources to GDS, the command on each, then the
+# project's own checks. Each part runs whatever the others give.
+OWN_CHECKS = scan-shift-channel scan-shift-top scan-shift-bad \
+             reset-xstate reset-xstate-bad \
+             check-targets check-targets-bad top-check \
+             flat-timing flat-timing-bad
+
+signoff: vectors $(CHANNEL_FINAL) $(TOP_FINAL)
+	status=0; \
+	signoff run $(SIGNOFF_CHANNEL) || status=1; \
+	signoff run $(SIGNOFF_TOP) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
 
 clean:
 	rm -rf build/*

@@ -5,6 +5,14 @@
 gui::fit
 gui::set_display_controls "Nets/*" visible false
 
+# A routed database shows its signal and clock wires over the cells, with
+# fill and the supply grid left out
+if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
+
 # About 800 pixels across the longer side
 set box        [[ord::get_db_block] getDieArea]
 set long_side  [expr {max([$box dx], [$box dy]) / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
