@@ -137,3 +137,14 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks scan_clk]
 # The same paths from scan_clk to pclk, bounded in the same way
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks pclk]
+
+# =============================================================================
+# PLL outputs into the shifted registers
+# =============================================================================
+
+# The PLL runs on while shifting, so lock and frame_sync, launched by its
+# clk_core, reach the synchronizers and the settle counter without a fixed
+# phase to scan_clk or pclk. The delay is held to one shift period and hold
+# is not checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {scan_clk pclk}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {scan_clk pclk}]

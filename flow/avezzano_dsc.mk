@@ -16,6 +16,9 @@ TOP_CTS    := $(TOP_BUILD)/cts.odb
 TOP_GRT    := $(TOP_BUILD)/grt.odb
 TOP_ROUTED := $(TOP_BUILD)/routed.odb
 TOP_FINAL  := $(TOP_BUILD)/final.gds
+TOP_ECO    := $(TOP_BUILD)/eco.gds
+
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/avezzano_dsc/eco
 
 # The partition's final database and parasitics, as its own flow leaves them
 CHANNEL_FINAL_DB   ?= $(TOP_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base/6_final.odb
@@ -102,6 +105,8 @@ TOP_ROUTE_INPUTS = $(TOP_FLOW)/route.mk \
                    $(TOP_FLOW)/layer_rc.tcl \
                    $(TOP_FLOW)/pll_nets.tcl
 
+TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl
+
 top_update_hash = cat $(filter-out FORCE,$^) | sha256sum | cut -c1-16 >$@.new \
                     && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
@@ -130,6 +135,10 @@ $(TOP_BUILD)/cts.hash: $(TOP_CTS_INPUTS) FORCE
 	@$(top_update_hash)
 
 $(TOP_BUILD)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@$(top_update_hash)
+
+$(TOP_BUILD)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@$(top_update_hash)
 
@@ -162,7 +171,7 @@ $(TOP_EARLY_VIEWS)/dsc_channel.lef $(foreach corner,ss tt ff,$(TOP_EARLY_VIEWS)/
 # Stages
 # =============================================================================
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco
 top-synth:     $(TOP_SYNTH)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_PLACED)
@@ -170,6 +179,7 @@ top-cts:       $(TOP_CTS)
 top-grt:       $(TOP_GRT)
 top-route:     $(TOP_ROUTED)
 top-final:     $(TOP_FINAL)
+top-eco:       $(TOP_ECO)
 
 # Each stage clears only its own results. A later stage reruns when its hash
 # changes or its own result is missing.
@@ -205,6 +215,17 @@ $(TOP_FINAL): $(TOP_ROUTED)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# The last slew and hold misses are repaired on the routed database, which
+# becomes the flow variant eco
+$(TOP_ECO): $(TOP_FINAL) $(TOP_BUILD)/eco.hash
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_start.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 # =============================================================================
 # Floorplan check

@@ -24,3 +24,10 @@ top_place_10,2026-12-20,6792fdc,top,placement,214.3,0.0,2.9,0.0993,,1521.3,10455
 top_place_11,2026-12-20,d9fb151,top,placement,220.0,0.0,4.4,0.0997,,1512.8,10517,"partition at 56.16 x 123.12 um (channel_12); die 332.64 x 276.48 um, 1.203:1; floorplan check passes"
 channel_13,2026-12-20,c62aaed,partition,clock tree,,,,,,,,"stopped: SRAM clock hook looked flops up by escaped timer names (invalid command NULL); now walks the database"
 channel_14,2026-12-20,c62aaed,partition,routed,27.0,0.0,8.7,0,0,2870.3,22110,"first routed partition; sign-off passes all but record; utilization 50.1% against 54%"
+top_route_01,2026-12-20,c62aaed,top,clock tree,,,,,,,,"tree step without the project's settings: the core clock root skipped (CTS-0105 on a port buffer), RSZ-0060 in hold repair"
+top_route_02,2026-12-20,c62aaed,top,clock tree,,,,,,,,"tree built from the mux output; own clock report took a scene name for an object"
+top_route_03,2026-12-20,c62aaed,top,global route,,,,,,,,"GRT-0183 on pll_frame_sync after hold repair; PLL nets now held"
+top_route_04,2026-12-20,f4aa88b,top,routed,47.3,0.0,-18.5,0,0,,14361,"0 routing violations; sign-off: 85 slew pins, scan input hold, 16 nets without parasitics (bracketed names)"
+top_eco_01,2026-12-20,f4aa88b,top,eco,,,,,180805,,,"slew and hold repair on the routed top; incremental detailed route diverged (180,805 violations at 20%), stopped"
+top_eco_02,2026-12-20,f4aa88b,top,eco,,,,,,,,"scan port buffers renamed without brackets on the routed top; routing unchanged"
+channel_15,2026-12-20,f4aa88b,partition,routed,15.9,0.0,7.4,0,0,,,"trial: committed flow with the die at 56.16 x 114.48 um; 53.8% utilization routed, flow figures only"

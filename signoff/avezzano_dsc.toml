@@ -16,8 +16,8 @@ channel_views = "build/avezzano_dsc/channel_views"
 
 [files]
 synth = "build/avezzano_dsc/results/asap7/avezzano_dsc/base/1_2_yosys.v"
-odb   = "build/avezzano_dsc/results/asap7/avezzano_dsc/base/6_final.odb"
-gds   = "build/avezzano_dsc/results/asap7/avezzano_dsc/base/6_final.gds"
+odb   = "build/avezzano_dsc/results/asap7/avezzano_dsc/eco/6_final.odb"
+gds   = "build/avezzano_dsc/results/asap7/avezzano_dsc/eco/6_final.gds"
 
 # =============================================================================
 # Modes
@@ -77,6 +77,15 @@ modes     = ["shift"]
 output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word addressed and paddr[1:0] are ignored (interface section 3)"
 
 # =============================================================================
 # Crossings

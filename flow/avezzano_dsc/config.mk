@@ -75,3 +75,4 @@ include $(TOP_FLOW_DIR)/floorplan.mk
 include $(TOP_FLOW_DIR)/place.mk
 include $(TOP_FLOW_DIR)/cts.mk
 include $(TOP_FLOW_DIR)/route.mk
+include $(TOP_FLOW_DIR)/finish.mk

@@ -55,7 +55,10 @@ proc port_buffer {port input output} {
   lassign [box_centre [$port getBBox]] x y
   set x [expr {max($x, [$core xMin] + [ord::microns_to_dbu 1.0])}]
 
-  set inst [odb::dbInst_create $block $buffer "scan_port_buffer_[$port getName]"]
+  # Brackets in an instance name come out escaped in a SPEF, where the timer
+  # then cannot find the instance
+  set name [string map {[ _ ] {}} [$port getName]]
+  set inst [odb::dbInst_create $block $buffer "scan_port_buffer_$name"]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   $inst setLocation $x $y
