@@ -73,5 +73,13 @@ signoff: vectors $(CHANNEL_FINAL) $(TOP_FINAL)
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
+# Short excerpts of each level's routing and sign-off reports for runs/
+.PHONY: excerpts
+excerpts:
+	python3 flow/report_excerpts.py --logs build/dsc_channel/logs/asap7/dsc_channel/base \
+	  --signoff build/signoff/dsc_channel --out runs/excerpts/dsc_channel.txt
+	python3 flow/report_excerpts.py --logs build/avezzano_dsc/logs/asap7/avezzano_dsc/base \
+	  --signoff build/signoff/avezzano_dsc --out runs/excerpts/avezzano_dsc.txt
+
 clean:
 	rm -rf build/*

@@ -40,8 +40,10 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
        the levels' mean clock arrivals failed flat timing.
      - Each row leaves at least 40 ps. The top tree reaches each partition's
        clock pin early by its insertion delay.
-     - Flat timing script at SS and FF, reporting the offset per placement.
-       Not yet run.
+     - Flat timing script (``make flat-timing``) at SS and FF in both
+       modes. On the routed top (run top_route_04) the partitions'
+       registers see the clock 52 to 120 ps late at SS, and hold into a
+       partition misses by 28 ps at FF. Open.
    * - DR-3
      - high
      - Bridge toggles reset by different resets replayed or invented
@@ -58,7 +60,10 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
        utilization against 54%.
      - The partition is sized for routed area, and ``N_SPUR`` is chosen
        against placed cells.
-     - Floorplan target script on the placed partition database.
+     - Floorplan target script on the placed partition, and the target
+       check (``make check-targets``) on the routed one: 50.1% (run
+       channel_14), a miss. A die of 56.16 x 114.48 um routed at 53.8%
+       (run channel_15).
    * - DR-5
      - medium
      - A one-cycle ``lock`` drop reset the core for about 4 ns, which the
@@ -85,9 +90,11 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
      - No port gave the converters or the serializer the core clock that
        their data is timed to, so a converter could launch a phase late.
      - The core clock is forwarded on ``clk_south`` and ``clk_north``.
-     - Testbench drives and samples on ``clk_south``. The skew against the
-       port registers' mean arrival is for the flat timing script, not yet
-       run.
+     - Testbench drives and samples on ``clk_south``. Flat timing on the
+       routed top (run top_route_04): ``clk_south`` leads its 585 port
+       registers by 45 ps at SS and 29 ps at FF, ``clk_north`` trails its
+       520 by 19 ps and 17 ps. The script's own 30 ps bound is not in the
+       specification.
    * - R2-2
      - high
      - After a PLL relock the frame could restart one ``ref_clk`` period

@@ -547,3 +547,44 @@ The bad case in ``tests/cases/floorplan_top_bad`` is a square die with a
 turned partition, wide channels, the PLL in the north-west corner, no
 keep-out and pins on the wrong edges. The check reports ten misses on it and
 exits with 1.
+
+2.10 Clock tree and routing
+---------------------------
+
+The core clock's tree starts at the test clock mux beside the PLL and is
+built of ``BUFx12``, ``BUFx8`` and ``BUFx6f`` on M4 to M7. The tree builder
+takes the partitions' clock pins with the insertion delay of their views.
+The port buffers of ``clk_south`` and ``clk_north`` are held out of the tree
+and then joined to the leaf net of the nearest register whose path to the
+mux holds buffers alone. The nets on the PLL's signal pins are held through
+repair, since incremental global routing could not route a buffered one
+through the keep-out's blockages. Global routing takes 45% of M2, 30% of M3,
+20% of M4 and M5 and 15% of M6 and M7 as reserve. The partitions' GDS is
+merged into the top's, and the PLL and the SRAMs stand as black boxes.
+
+The table below gives the routed top of run top_route_04 with the buffer
+names mended on the routed database (top_eco_02), and flat timing on it.
+
+=======================================  =============  ================
+Figure                                   Target         Routed
+=======================================  =============  ================
+Routing violations                       0              0
+Top cells (fill and taps aside)                         14,361
+SLVT share, top and in total             28% at most    13.7%, 15.7%
+Mean register clock arrival, top, SS                    394 ps
+Partition registers after top, SS        10 ps          52 to 120 ps
+Partition registers after top, FF        10 ps          24 to 80 ps
+Flat setup WNS, func, SS                 0 ps           +18.6 ps
+Flat hold WNS, func, FF                  0 ps           -27.6 ps
+=======================================  =============  ================
+
+The tree reaches the partitions' clock pins 327 to 395 ps after the root at
+the slow corner, columns 0 and 3 latest. The tree builder allowed for the
+partitions' insertion delay only in part, so their registers see the clock
+late, and by more at the slow corner than at the fast one. The branches to
+the partitions run up to about 300 um from the mux, and their wire delay,
+which changes little between corners, is the likely cause of that
+difference; it was not measured apart. Balancing the levels needs branches
+of the partitions' own, tapped from the register tree where its arrival is
+the top's mean less the partition's insertion delay.
+
