@@ -35,14 +35,14 @@ def route_violations(log):
 
 
 def worst_path(report):
-    lines = report.read_text().splitlines()
-    path = []
-    for line in lines:
-        path.append(line)
-        if re.search(r"slack \((MET|VIOLATED)\)", line):
-            break
-    if not path or "slack" not in path[-1]:
+    paths = []
+    for block in re.split(r"\n(?=Startpoint:)", report.read_text()):
+        found = re.search(r"(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block)
+        if block.startswith("Startpoint:") and found:
+            paths.append((float(found.group(1)), block.splitlines()))
+    if not paths:
         raise SystemExit(f"no path in {report}")
+    path = min(paths, key=lambda entry: entry[0])[1]
     keep = [line for line in path if re.match(r"(Startpoint|Endpoint|Path Group|Path Type)", line)]
     return keep + [line for line in path if re.search(r"data (arrival|required) time|slack", line)][-3:]
 

@@ -29,5 +29,5 @@ top_route_02,2026-12-20,c62aaed,top,clock tree,,,,,,,,"tree built from the mux o
 top_route_03,2026-12-20,c62aaed,top,global route,,,,,,,,"GRT-0183 on pll_frame_sync after hold repair; PLL nets now held"
 top_route_04,2026-12-20,f4aa88b,top,routed,47.3,0.0,-18.5,0,0,,14361,"0 routing violations; sign-off: 85 slew pins, scan input hold, 16 nets without parasitics (bracketed names)"
 top_eco_01,2026-12-20,f4aa88b,top,eco,,,,,180805,,,"slew and hold repair on the routed top; incremental detailed route diverged (180,805 violations at 20%), stopped"
-top_eco_02,2026-12-20,f4aa88b,top,eco,,,,,,,,"scan port buffers renamed without brackets on the routed top; routing unchanged"
+top_eco_02,2026-12-20,696ea5e,top,eco,53.7,0.0,-23.6,0,650,1843.9,14361,"buffers renamed on the routed top; sign-off FAIL: IR 4.14%, 650 M6.W.2; open: hold, 85 slew pins, one clock pin slew"
 channel_15,2026-12-20,f4aa88b,partition,routed,15.9,0.0,7.4,0,0,,,"trial: committed flow with the die at 56.16 x 114.48 um; 53.8% utilization routed, flow figures only"

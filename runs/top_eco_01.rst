@@ -23,8 +23,9 @@ the wires of every net whose pins changed or moved and routed again.
        Completing 20% with 180805 violations.
 
 Detailed routing then reported 180,805 violations at a fifth of its first
-pass and was stopped. The incremental global routing had given guides only
-to the 313 nets, and the router took the rest of the design without them.
+pass and was stopped. The cause was not traced. The script read no routing
+layer settings before routing, unlike the flow's own steps, which is the
+first thing to check in the next attempt.
 The repair was dropped, and the ECO stage now renames the buffers alone and
 leaves the routing as it is (top_eco_02). The slew and hold misses stand in
 the pending list, for a new top run in which the port buffers carry plain
