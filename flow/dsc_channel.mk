@@ -54,7 +54,8 @@ CHANNEL_PLACE_INPUTS = $(CHANNEL_FLOW)/place.mk \
 
 CHANNEL_CTS_INPUTS = $(CHANNEL_FLOW)/cts.mk \
                      $(CHANNEL_FLOW)/cts_prepare.tcl \
-                     $(CHANNEL_FLOW)/cts_repair.tcl
+                     $(CHANNEL_FLOW)/cts_repair.tcl \
+                     $(CHANNEL_ROOT)/flow/common/clock_leaf.tcl
 
 CHANNEL_ROUTE_INPUTS = $(CHANNEL_FLOW)/route.mk \
                        $(CHANNEL_FLOW)/fastroute.tcl

@@ -8,56 +8,18 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # =============================================================================
 
-# A leaf net that reaches the clock port through buffers alone, with no
-# clock gate on the way
-proc ungated {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
+source $::env(DSC_ROOT)/flow/common/clock_leaf.tcl
 
 # Each SRAM takes the ungated leaf net of the nearest register
+set root [[$block findBTerm clk] getNet]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm clk]
   lassign [$iterm getAvgXY] found sram_x sram_y
-  set best      "NULL"
-  set best_dist inf
-  foreach flop [$block getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$flop getMaster] getName]]} {
-      continue
-    }
-    set flop_iterm [$flop findITerm CLK]
-    set leaf       [$flop_iterm getNet]
-    if {$leaf eq "NULL" || ![ungated $leaf]} {
-      continue
-    }
-    lassign [$flop_iterm getAvgXY] found x y
-    set dist [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$dist < $best_dist} {
-      set best      $leaf
-      set best_dist $dist
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 922 "no register clock net found for $inst_name"
-  }
-  $iterm connect $best
-  utl::info FLW 921 "$inst_name clk joins [$best getName], [ord::dbu_to_microns $best_dist] um away"
+  lassign [clock_leaf_near $block $sram_x $sram_y $root] leaf distance
+  $iterm connect $leaf
+  utl::info FLW 921 "$inst_name clk joins [$leaf getName], [ord::dbu_to_microns $distance] um away"
 }
 
 # =============================================================================
