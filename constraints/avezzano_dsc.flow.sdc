@@ -16,3 +16,20 @@ unset_case_analysis [get_ports scan_en]
 # core clock, which scan_en never meets in use.
 set_input_delay {*}$core_clock 0 [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# The shift mode times scan_in, scan_en and the converter inputs on
+# scan_clk, which enters the tree through the test clock mux from its own
+# west-edge port, a longer way than clk_core's from the PLL. An input delay
+# counts from an early clock arrival and the capture from a late one, so the
+# derates take a tenth of the longer insertion from a port's hold in shift:
+# sign-off read these ports up to 32 ps tighter in shift than in func
+# on the routed top of run top_route_06 (scan_in[33] +23.0 ps func, -8.6 ps
+# shift at SS; adc0_sample[13] +3.1 and -13.6 ps at FF). The flow repairs
+# hold on these ports against an input that much earlier.
+set shift_hold_margin 35
+set_input_delay {*}$core_clock -min -$shift_hold_margin \
+  [get_ports {scan_in[*] scan_en adc*_sample[*] adc*_valid}]
+
+# scan_in[35] and scan_en also shift the APB chain on pclk, which the
+# functional constraints time scan_in[35] against only on clk_core
+set_input_delay {*}$apb_clock -min -$shift_hold_margin -add_delay [get_ports {scan_in[35] scan_en}]

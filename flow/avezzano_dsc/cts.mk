@@ -51,6 +51,8 @@ export CHANNEL_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHANNEL_MACRO_LIBS)
 # Repair
 # =============================================================================
 
-# Hold margin covers the 4 to 6 ps that flat timing loses inside a partition
-export HOLD_SLACK_MARGIN  = 12
+# Hold margin covers the 4 to 6 ps that flat timing loses inside a
+# partition, and the routed clock wires: with 12 ps, a top register path
+# repaired on estimates read -3.0 ps at FF after routing (run top_route_06)
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 10
