@@ -125,6 +125,8 @@ TOP_ECO_INPUTS = $(TOP_BUILD)/final.hash \
                  $(TOP_FLOW)/pll_nets.tcl \
                  $(TOP_FLOW)/eco_timing.tcl \
                  $(TOP_FLOW)/eco_extract.tcl \
+                 $(TOP_FLOW)/eco_clock_trim.tcl \
+                 $(TOP_FLOW)/clock_tree.tcl \
                  $(TOP_FLOW)/eco_repair.tcl \
                  $(TOP_FLOW)/eco.tcl \
                  $(TOP_FLOW)/eco_check.tcl
@@ -247,9 +249,12 @@ $(TOP_FINAL): $(TOP_BUILD)/final.hash | $(TOP_ROUTED)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # The last slew and hold misses are repaired on the routed database, which
-# becomes the flow variant eco. Each mode is repaired in a session of its
-# own on parasitics extracted in the session before, the changed nets are
-# routed once, and each mode is timed again on the routed result.
+# becomes the flow variant eco. The partitions' clock pins are first brought
+# together by threshold-voltage swaps on the extracted wires, which leave
+# the routing and so the parasitics as they are. Each mode is then repaired
+# in a session of its own on parasitics extracted in the session before, the
+# changed nets are routed once, and each mode is timed again on the routed
+# result.
 $(TOP_ECO): $(TOP_BUILD)/eco.hash | $(TOP_FINAL)
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -257,8 +262,10 @@ $(TOP_ECO): $(TOP_BUILD)/eco.hash | $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_start.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_start \
 	  ECO_INPUT=6_0_start.odb ECO_SPEF=6_0_start.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_trim.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_trim \
+	  ECO_INPUT=6_0_start.odb ECO_SPEF=6_0_start.spef ECO_OUTPUT=6_0_trim.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func \
-	  ECO_MODE=func ECO_INPUT=6_0_start.odb ECO_SPEF=6_0_start.spef ECO_OUTPUT=6_0_func.odb
+	  ECO_MODE=func ECO_INPUT=6_0_trim.odb ECO_SPEF=6_0_start.spef ECO_OUTPUT=6_0_func.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_func \
 	  ECO_INPUT=6_0_func.odb ECO_SPEF=6_0_func.spef
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \

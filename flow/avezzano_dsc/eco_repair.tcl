@@ -90,7 +90,7 @@ dict for {name loads} $far_loads {
 }
 utl::info FLW 996 "Mode $mode: $buffered of [dict size $far_loads] nets still over the slew limit buffered at their far loads"
 
-# The flow's 12 ps of hold margin cover flat timing inside the partitions.
+# The flow's 20 ps of hold margin cover flat timing inside the partitions.
 # This level is signed off on the partitions' views, and a few ps cover the
 # step from estimated to extracted wires on the repaired nets.
 set hold_margin 5
