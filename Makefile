@@ -59,16 +59,35 @@ early: $(CHANNEL_PLACED) $(TOP_SYNTH)
 
 # Every level from its sources to GDS, the top through its ECO stage, the
 # command on each, then the project's own checks and the hand-off views.
-# Each part runs whatever the others give.
+# Each level's sign-off starts as soon as that level is built, so that with
+# make -j2 the partition is signed off while the top is built. A verdict is
+# kept in a file and the last step reads both, so that each part runs
+# whatever the others give.
 OWN_CHECKS = scan-shift-channel scan-shift-top scan-shift-bad \
              reset-xstate reset-xstate-bad \
              check-targets check-targets-bad top-check \
              flat-timing flat-timing-bad
 
-signoff: vectors $(CHANNEL_FINAL) $(TOP_ECO)
+.PHONY: signoff-channel signoff-top
+signoff-channel: vectors $(CHANNEL_FINAL)
+	mkdir -p build/signoff
+	rm -f build/signoff/dsc_channel.verdict
+	signoff run $(SIGNOFF_CHANNEL) && echo PASS >build/signoff/dsc_channel.verdict \
+	  || echo FAIL >build/signoff/dsc_channel.verdict
+
+signoff-top: vectors $(TOP_ECO)
+	mkdir -p build/signoff
+	rm -f build/signoff/avezzano_dsc.verdict
+	signoff run $(SIGNOFF_TOP) && echo PASS >build/signoff/avezzano_dsc.verdict \
+	  || echo FAIL >build/signoff/avezzano_dsc.verdict
+
+signoff: signoff-channel signoff-top
 	status=0; \
-	signoff run $(SIGNOFF_CHANNEL) || status=1; \
-	signoff run $(SIGNOFF_TOP) || status=1; \
+	for level in dsc_channel avezzano_dsc; do \
+	  verdict=$$(cat build/signoff/$$level.verdict 2>/dev/null || echo MISSING); \
+	  echo "$$level: $$verdict"; \
+	  [ "$$verdict" = PASS ] || status=1; \
+	done; \
 	$(MAKE) -k own-checks views || status=1; \
 	exit $$status
 

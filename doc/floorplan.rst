@@ -619,7 +619,7 @@ arrival rather than the tree builder.
 * The partitions' pins get an H-tree of ``BUFx12`` from the end of the trunk,
   built from the pins' positions with a repeater every 40 um and one buffer
   a pin, so that the eight pins see the clock within about 1 ps of each
-  other.
+  other on estimated wires.
 * Each partition's insertion delay, from its clock pin to the mean of its
   registers, is measured on the partition's final database and parasitics
   at each corner, one corner a session, at pin slews of 0 to 90 ps, and
@@ -633,6 +633,14 @@ arrival rather than the tree builder.
 * Each forwarded clock is fed from the trunk end through repeaters and a
   fitted delay chain, so that it leaves with the mean arrival of the
   registers behind the data ports of its own edge (specification 4.5).
+* The H-tree is balanced on estimated wires. Its buffers stand where the
+  partitions leave room, so its routed wires differ in length, and once
+  extracted the eight pins part by up to 20 ps at SS. The ECO stage's first
+  step therefore measures the pins on the extracted wires and gives each
+  branch buffer that drives a single partition the threshold voltage (L, R
+  or SL) that brings that partition's pin nearest the mean of the eight at
+  SS and FF together. The flavours of a cell share footprint and pins, so
+  the routing and the parasitics stay as they are.
 
 The nets on the PLL's signal pins are held through repair, since incremental
 global routing could not route a buffered one through the keep-out's
