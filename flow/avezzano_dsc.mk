@@ -20,6 +20,11 @@ TOP_ECO    := $(TOP_BUILD)/eco.gds
 
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/avezzano_dsc/eco
 
+# With TOP_ECO_REPAIR=0 the ECO stage trims the partitions' clock pins
+# alone, which needs no routing, and skips the slew and hold repairs and
+# their routing
+TOP_ECO_REPAIR ?= 1
+
 # The partition's final database and parasitics, as its own flow leaves them
 CHANNEL_FINAL_DB   ?= $(TOP_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base/6_final.odb
 CHANNEL_FINAL_SPEF ?= $(TOP_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base/6_final.spef
@@ -170,9 +175,11 @@ $(TOP_BUILD)/final.hash: $(TOP_FINAL_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@$(top_update_hash)
 
+# The ECO stage's hash also holds whether it repairs
 $(TOP_BUILD)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@$(top_update_hash)
+	@{ cat $(filter-out FORCE,$^); echo "$(TOP_ORFS)"; echo "repair $(TOP_ECO_REPAIR)"; } | sha256sum | cut -c1-16 >$@.new \
+	  && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 .PHONY: FORCE
 FORCE:
@@ -264,6 +271,7 @@ $(TOP_ECO): $(TOP_BUILD)/eco.hash | $(TOP_FINAL)
 	  ECO_INPUT=6_0_start.odb ECO_SPEF=6_0_start.spef
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_clock_trim.tcl RUN_LOG_NAME_STEM=6_0_eco_clock_trim \
 	  ECO_INPUT=6_0_start.odb ECO_SPEF=6_0_start.spef ECO_OUTPUT=6_0_trim.odb
+ifeq ($(TOP_ECO_REPAIR),1)
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func \
 	  ECO_MODE=func ECO_INPUT=6_0_trim.odb ECO_SPEF=6_0_start.spef ECO_OUTPUT=6_0_func.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_func \
@@ -272,6 +280,10 @@ $(TOP_ECO): $(TOP_BUILD)/eco.hash | $(TOP_FINAL)
 	  ECO_MODE=shift ECO_INPUT=6_0_func.odb ECO_SPEF=6_0_func.spef ECO_OUTPUT=6_0_shift.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=6_0_shift.odb
+else
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=6_0_trim.odb
+endif
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_fill \
 	  ECO_INPUT=6_1_fill.odb ECO_SPEF=6_1_fill.spef
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=6_0_eco_check_func \

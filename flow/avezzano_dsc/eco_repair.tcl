@@ -50,19 +50,37 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 log_cmd global_route -start_incremental
 
+# The nets on the PLL's pins are held, so repair does not buffer them, and
+# a routed one that detours through the keep-out can break the slew limit
+# at the PLL's pin (u_pll/div[13], 391 ps at SS behind a BUFx2 78 um away,
+# run top_route_07). The driver of such a net, a buffer or an inverter,
+# takes the strongest size of its kind instead; the net keeps its topology
+# and is routed again.
+proc slew_violators {} {
+  with_output_to_variable violators {
+    report_check_types -max_slew -violators -digits 1
+  }
+  set pins {}
+  foreach line [split $violators \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+
 log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # repair_design judges its buffering by the estimated wire, so a net whose
 # routed wire is far longer than its Steiner tree keeps its slew. The loads
 # still over the limit get a buffer of their own, halfway between the
-# driver and their centre.
-with_output_to_variable violators {
-  report_check_types -max_slew -violators -digits 1
-}
+# driver and their centre. The held PLL nets are left to their drivers.
 set far_loads {}
-foreach line [split $violators \n] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
-    dict lappend far_loads [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+foreach pin [slew_violators] {
+  set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  if {$name ni $held} {
+    dict lappend far_loads $name $pin
   }
 }
 set buffered 0
@@ -95,6 +113,38 @@ utl::info FLW 996 "Mode $mode: $buffered of [dict size $far_loads] nets still ov
 # step from estimated to extracted wires on the repaired nets.
 set hold_margin 5
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+
+# The held PLL nets' drivers are resized last, since an edit of the netlist
+# between the parasitics and a repair leaves the estimator in a state that
+# repair refuses (EST-0104)
+set strong {BUF BUFx6f INV INVx6}
+set strengthened 0
+foreach pin [slew_violators] {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {$net eq "NULL" || [$net getName] ni $held} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver isDoNotTouch]} {
+    utl::error FLW 970 "[$net getName] on a PLL pin breaks the slew limit at $pin and has no driver that may be resized"
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+    utl::error FLW 971 "[$net getName] on a PLL pin breaks the slew limit at $pin behind [$driver getName] ($master), which is no buffer or inverter"
+  }
+  set target "[dict get $strong $kind]_ASAP7_75t_$vt"
+  if {$target ne $master} {
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$target] 0]
+    utl::info FLW 972 "[$net getName] ([get_full_name [get_pins $pin]]): [$driver getName] $master to $target"
+    incr strengthened
+  }
+}
+utl::info FLW 973 "Mode $mode: drivers of held PLL nets strengthened: $strengthened"
 
 # =============================================================================
 # Legalization
