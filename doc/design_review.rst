@@ -137,10 +137,16 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
        partitions' insertion only in part.
      - The partitions' clock pins get their own H-tree, and the register
        tree is delayed to the partitions' insertion, measured on the
-       partition's final database at each pin's slew (floorplan 2.10).
-     - Flat timing, offset per placement at SS and FF: -10.7 to +9.8 ps at SS, u_ch7 over by
-       0.7 ps, and -6.5 to +6.9 ps at FF (run flat_02), against 52 to 120 ps
-       before (flat_01).
+       partition's final database at each pin's slew. The ECO stage then
+       trims the eight pins on the extracted wires by threshold-voltage
+       swaps of the branch buffers, which need no routing (floorplan 2.10).
+     - Flat timing, offset per placement: -10.7 to +9.8 ps at SS and -6.5
+       to +6.9 ps at FF on top_route_06 (flat_02), and again -10.7 ps at
+       u_ch7 on the untrimmed top_route_07 (flat_03), against 52 to 120 ps
+       before (flat_01). The trim took the pins' spread from 17.8 to 4.8 ps
+       at SS and from 11.7 to 7.1 ps at FF (top_eco_05), and flat timing of
+       the trimmed top reads -2.7 to +2.2 ps at SS and -7.8 to -0.3 ps at
+       FF (flat_04): met at every placement.
    * - R-3
      - high
      - The top's static drop read 4.14% and 2.77% against 1.5%, and the M5
@@ -160,18 +166,24 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
        routed ECO reads the routing settings and extracts in a session of
        its own, which was the cause of the divergence.
      - Sign-off electrical: 52 pins over at SS on the upper row's
-       converter outputs, which the repeater script covered only from commit
-       59c5a7d (run top_route_06), a miss.
+       converter outputs on top_route_06; none on top_route_07, whose
+       repeaters cover them. 25 pins remain over at SS (worst 404 ps) on
+       routed wires far longer than their estimate and on two held PLL
+       nets; the ECO stage repaired them (top_eco_05), but its routing did
+       not finish within the session, a miss.
    * - R-5
      - high
      - Hold missed at func FF and at the scan inputs in shift.
      - Hold is repaired after the tree at SS and FF with ``scan_en``'s hold
-       included, and the ECO repairs each mode in a session of its own.
-     - Sign-off slack: the functional misses came from parasitics
-       hidden by the clock buffers' names; flat timing with the names apart
-       leaves -27.4 ps in shift at ``scan_in[35]`` and up to -17.1 ps at the
-       converter inputs at FF (flat_02), a miss, since the ECO did not finish
-       (top_eco_03).
+       included, and against inputs 35 ps earlier at the ports that the
+       shift mode times on ``scan_clk``, whose longer insertion through the
+       test clock mux costs them hold in shift. The ECO repairs each mode in
+       a session of its own.
+     - Sign-off slack on top_route_07: every functional path met, and in
+       shift one endpoint misses, ``u_apb_slave.state[3]`` behind
+       ``scan_in[35]`` at -23.2 ps (SS), which the flow could not repair
+       within that port's functional setup. The ECO stage repaired it
+       (+28.6 ps) but did not finish its routing (top_eco_05), a miss.
    * - R-6
      - medium
      - Flat timing in shift left 2,600 partition registers untimed, and

@@ -650,28 +650,39 @@ crossing is a ``BUFx6f``, so that no driver sees more than a partition's
 height of wire. The partitions' GDS is merged into the top's, and the PLL and
 the SRAMs stand as black boxes.
 
-The table below gives the routed top of run top_route_06, before its ECO
-stage, and flat timing on it (flat_02, with the clock buffers' names kept
-apart from their nets in a copy, see below).
+The picture below shows the placed top of run top_route_07 as a map of
+its standard cells' density, written by flow/layout_picture.tcl from the
+placed database: the band between the rows and the channels hold the top's
+cells, and the region above the PLL stays empty (section 2.1).
+
+.. image:: images/avezzano_dsc_placed.png
+   :width: 480
+   :alt: Placed top level of run top_route_07, standard cell density
+
+The table below gives the routed top of run top_route_07 with its clock
+pins trimmed by the ECO stage (top_eco_06), and flat timing on it (flat_04).
 
 =======================================  =============  ==================
 Figure                                   Target         Routed
 =======================================  =============  ==================
 Routing violations                       0              0
-Top cells (fill and taps aside)                         12,229
-SLVT share, top and in total             28% at most    16.1%, 15.9%
-Mean register clock arrival, top, SS                    516.8 ps
-Partition registers after top, SS        10 ps          -10.7 to +9.8 ps
-Partition registers after top, FF        10 ps          -6.5 to +6.9 ps
-``clk_south``, ``clk_north`` against     30 ps          -5.7, -11.0 ps
+Top cells (fill and taps aside)                         14,177
+SLVT share, top and in total             28% at most    14.0%, 15.7%
+Partition clock pins' spread, SS, FF                    17.8, 11.7 ps
+before the trim
+Partition clock pins' spread, SS, FF                    4.8, 7.1 ps
+after the trim
+Mean register clock arrival, top, SS                    523.0 ps
+Partition registers after top, SS        10 ps          -2.7 to +2.2 ps
+Partition registers after top, FF        10 ps          -7.8 to -0.3 ps
+``clk_south``, ``clk_north`` against     30 ps          +1.3, -11.9 ps
 their port registers, SS
-Flat setup WNS, func, SS                 0 ps           +21.6 ps
-Flat hold WNS, func, FF                  0 ps           -3.0 ps
+Flat setup WNS, func, SS                 0 ps           +21.5 ps
+Flat hold WNS, func, FF                  0 ps           +6.5 ps
+Flat hold WNS, shift, SS                 0 ps           -23.2 ps
 =======================================  =============  ==================
 
-The clock tree script gave each of its buffers the name of the net that it
-drives. A SPEF keeps net and instance names in one table, so the timer read
-56 of the tree's nets without parasitics, and the partitions seemed 77.5 ps
-early at SS. The figures above come from copies of the netlist and SPEF
-with those instances renamed. The script now names its buffers apart, for
-the next build.
+The shift-mode hold miss is the APB chain's first flop behind
+``scan_in[35]``. The flow's repair could not add the delay there without
+breaking that port's functional setup (run top_route_07); the ECO stage's
+repair mends it, but its routing did not finish (top_eco_05).

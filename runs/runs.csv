@@ -40,3 +40,9 @@ top_place_21,2026-12-21,173bf8d,top,placement,151.2,0.0,-13.4,,,1656.1,10975,"sy
 top_route_06,2026-12-21,173bf8d,top,routed,102.0,,,0,0,,12229,"new tree: partitions -6.7 ps SS at CTS; sign-off before ECO: parasitics fail (56 clock buffers named like their nets), 52 slew pins (upper row's adc_dither crossings)"
 top_eco_03,2026-12-21,173bf8d,top,eco,,,,,804,,,"func 390 cells (334 hold buffers), shift 12; incremental route of 756 nets stopped at 30% of the first pass to land"
 flat_02,2026-12-21,59c5a7d,flat,flat timing,21.6,,-27.4,,,,,"top_route_06 with clock buffer names apart: offsets -10.7 to +9.8 ps SS, -6.5 to +6.9 FF; hold misses scan_in[35] shift, converter inputs FF"
+top_route_07,2026-12-21,6128c91,top,routed,129.2,0.0,-23.2,0,0,1937.3,14177,"synthesis to GDS with named tree buffers, repeaters on every crossing and shift-mode port hold in the flow; sign-off before ECO (top_base_07_full): slew 25 pins at SS (routed detours, two held PLL nets), hold -23.2 ps in shift at scan_in[35]; IR 0.71/0.63%; 136.8 mW"
+top_eco_04,2026-12-21,4fbb06d,top,eco,,,,,,,,"clock pin trim spread 17.8 to 4.8 ps SS; functional repair stopped on RSZ-3017 at u_pll/div[13], a held net"
+top_eco_05,2026-12-21,c5bf90b,top,eco,,,,,470,,,"trim, 28 cells func and 2 shift repaired to 0 slew pins and +28.6 ps shift hold; routing of 51 nets at 210 violations after 71 minutes, stopped"
+top_eco_06,2026-12-21,c5bf90b,top,eco,135.2,,,,,,14177,"clock pin trim alone (TOP_ECO_REPAIR=0), no routing: pins spread 4.8 ps SS, 7.1 ps FF"
+flat_03,2026-12-21,6128c91,flat,flat timing,21.6,,-23.2,,,,,"top_route_07 untrimmed: offsets -10.7 to +7.2 ps SS, -10.4 to +1.3 FF (u_ch7 misses); hold scan_in[35] shift; 0 untimed"
+flat_04,2026-12-21,c5bf90b,flat,flat timing,21.5,,-23.2,,,,,"top_eco_06 (trimmed clock pins): offsets -2.7 to +2.2 ps SS, -7.8 to -0.3 FF; every port group met at every placement; hold miss only scan_in[35] in shift (-23.2 SS, -16.7 FF); 0 untimed"
