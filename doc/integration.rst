@@ -529,7 +529,8 @@ The items below limit what the views and the sign-off figures show.
 --------------
 
 The items below are open in ``signoff/pending``, on the routed top of run
-top_route_06 before its ECO stage and flat timing on it (flat_02).
+top_route_07 with its clock pins trimmed (top_eco_06) and flat timing on it
+(flat_04).
 
 .. list-table::
    :header-rows: 1
@@ -538,38 +539,26 @@ top_route_06 before its ECO stage and flat timing on it (flat_02).
    * - Item
      - Figure against limit
      - Run
-   * - Clock buffers named like their nets
-     - 56 nets without parasitics, and the routed netlist does not compile
-       for gate-level simulation, equivalence, power and IR drop
-     - top_route_06
-   * - Hold, shift
-     - -27.4 ps (SS) and -20.7 ps (FF) at ``scan_in[35]``, -17.1 ps at
-       converter inputs (FF), against 0 ps
-     - flat_02
-   * - Hold, func, FF
-     - -3.0 ps against 0 ps
-     - flat_02
    * - Slew, SS
-     - 52 pins over 320 ps, worst 542 ps, on the upper row's converter
-       outputs
-     - top_route_06
-   * - Clock offset between levels
-     - -10.7 ps at ``u_ch7`` (SS) against 10 ps
-     - flat_02
+     - 25 pins over 320 ps, worst 404 ps: scan inputs of a few top
+       registers on routed detours, and ``u_pll/div[13]`` and ``div[2]``
+     - top_eco_06
+   * - Hold, shift
+     - -23.2 ps (SS) and -16.7 ps (FF) at ``u_apb_slave.state[3]`` behind
+       ``scan_in[35]``, one endpoint, against 0 ps
+     - top_eco_06, flat_04
 
-The clock tree script and the crossing repeaters are fixed for the next
-build of the top, and its ECO stage repairs the hold misses.
+The ECO stage repairs both (top_eco_05); its routing of the changed nets
+did not finish within the session.
 
 9 Figures of the released layout
 ================================
 
 The table below gives the figures that the released layout of both levels
 must show, each from the sign-off item or the project's own check named.
-No release is declared yet. The figures are those of the routed top before
-its ECO stage (run top_route_06) and of flat timing on it (flat_02). Where a
-check could not read the routed netlist, because 56 clock buffers carry the
-names of their nets, the figure comes from a copy with those instances
-renamed, as noted.
+No release is declared yet. The figures are those of the routed top of run
+top_route_07 with its partitions' clock pins trimmed (top_eco_06), signed
+off at commit c5bf90b, and of flat timing on it (flat_04).
 
 .. list-table::
    :header-rows: 1
@@ -583,23 +572,23 @@ renamed, as noted.
    * - Static drop, top, ``VDD``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VDD``
-     - 0.71%, on the copy with the names apart
-     - top_route_06
+     - 0.71% VDD, 0.63% VSSVDD
+     - top_eco_06
    * - Static drop, top, ``VSS``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VSS``
-     - 0.63%, on the copy with the names apart
-     - top_route_06
+     - 0.71% VDD, 0.63% VSSVSS
+     - top_eco_06
    * - Static drop, top, ``VDD_PLL``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VDD_PLL``
      - 0% (the PLL views carry no power)
-     - top_route_06
+     - top_eco_06
    * - Static drop, top, ``VSS_PLL``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VSS_PLL``
      - 0% (the PLL views carry no power)
-     - top_route_06
+     - top_eco_06
    * - Static drop, partition, ``VDD`` and ``VSS``
      - 0.5%
      - ``dsc_channel:ir:drop/VDD``, ``drop/VSS``
@@ -608,80 +597,80 @@ renamed, as noted.
    * - Power, workload, TT
      - none
      - ``avezzano_dsc:power:total``
-     - 135.8 mW, on the copy with the names apart
-     - top_route_06
+     - 136.8 mW
+     - top_eco_06
    * - Setup slack, func, SS
      - 0 ps
      - ``avezzano_dsc:slack:setup/func/SS``
-     - +94.9 ps
-     - top_route_06
+     - +134.2 ps
+     - top_eco_06
    * - Hold slack, func, FF
      - 0 ps
      - ``avezzano_dsc:slack:hold/func/FF``
-     - -3.0 ps, a miss
-     - top_route_06
+     - +6.5 ps
+     - top_eco_06
    * - Setup slack, shift, SS
      - 0 ps
      - ``avezzano_dsc:slack:setup/shift/SS``
-     - +2076.7 ps
-     - top_route_06
+     - +2072.5 ps
+     - top_eco_06
    * - Hold slack, shift, worst corner
      - 0 ps
      - ``avezzano_dsc:slack:hold/shift/*``
-     - -27.4 ps at SS, a miss
-     - top_route_06
+     - -23.2 ps at SS, a miss
+     - top_eco_06
    * - Flat setup slack, func and shift, SS
      - 0 ps
      - ``make flat-timing``, ``setup``
-     - +21.6 ps func, +1934.6 ps shift
-     - flat_02
+     - +21.5 ps func, +1825.1 ps shift
+     - flat_04
    * - Flat hold slack, func and shift, FF
      - 0 ps
      - ``make flat-timing``, ``hold``
-     - -3.0 ps func, -20.7 ps shift, a miss
-     - flat_02
+     - +6.5 ps func, -16.7 ps shift, a miss
+     - flat_04
    * - Clock offset between levels, SS, ``u_ch0`` to ``u_ch7``
      - 10 ps
      - ``make flat-timing``, ``offset/u_ch*``
-     - -10.7 to +9.8 ps, a miss at u_ch7
-     - flat_02
+     - -2.7 to +2.2 ps
+     - flat_04
    * - Clock offset between levels, FF, ``u_ch0`` to ``u_ch7``
      - 10 ps
      - ``make flat-timing``, ``offset/u_ch*``
-     - -6.5 to +6.9 ps
-     - flat_02
+     - -7.8 to -0.3 ps
+     - flat_04
    * - ``clk_south`` against its port registers, SS and FF
      - 30 ps
      - ``make flat-timing``, ``skew/clk_south``
-     - -5.7 ps SS, -7.7 ps FF
-     - flat_02
+     - +1.3 ps SS, -2.3 ps FF
+     - flat_04
    * - ``clk_north`` against its port registers, SS and FF
      - 30 ps
      - ``make flat-timing``, ``skew/clk_north``
-     - -11.0 ps SS, -9.1 ps FF
-     - flat_02
+     - -11.9 ps SS, -9.6 ps FF
+     - flat_04
    * - PLL ``div`` setup and hold slack to ``pclk``
      - 0 ps
      - ``make flat-timing``, ``pll/div/setup``, ``pll/div/hold``
-     - setup +9199.8 ps, hold +105.9 ps
-     - flat_02
+     - setup +9140.2 ps, hold +83.9 ps
+     - flat_04
    * - PLL ``lock`` and ``frame_sync`` slack
      - 0 ps
      - ``make flat-timing``, ``pll/lock/*``, ``pll/frame_sync/*``
-     - hold +40.8 ps at worst
-     - flat_02
+     - hold +33.0 ps at worst
+     - flat_04
    * - Pins over the slew limit
      - 0
      - ``avezzano_dsc:electrical:slew/*``
-     - 52 at SS, a miss
-     - top_route_06
+     - 25 at SS, a miss
+     - top_eco_06
    * - DRC markers beyond a stock block's
      - 0
      - ``avezzano_dsc:drc``
      - none beyond a stock block's
-     - top_route_06
+     - top_eco_06
    * - Scan chains shifted, with their lengths
      - 36 of 36
      - ``make scan-shift-top``
      - 36 of 36, 629, 629, 630, 109 flops and 32 of 494
-     - top_route_06
+     - top_eco_06

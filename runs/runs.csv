@@ -46,3 +46,4 @@ top_eco_05,2026-12-21,c5bf90b,top,eco,,,,,470,,,"trim, 28 cells func and 2 shift
 top_eco_06,2026-12-21,c5bf90b,top,eco,135.2,,,,,,14177,"clock pin trim alone (TOP_ECO_REPAIR=0), no routing: pins spread 4.8 ps SS, 7.1 ps FF"
 flat_03,2026-12-21,6128c91,flat,flat timing,21.6,,-23.2,,,,,"top_route_07 untrimmed: offsets -10.7 to +7.2 ps SS, -10.4 to +1.3 FF (u_ch7 misses); hold scan_in[35] shift; 0 untimed"
 flat_04,2026-12-21,c5bf90b,flat,flat timing,21.5,,-23.2,,,,,"top_eco_06 (trimmed clock pins): offsets -2.7 to +2.2 ps SS, -7.8 to -0.3 FF; every port group met at every placement; hold miss only scan_in[35] in shift (-23.2 SS, -16.7 FF); 0 untimed"
+signoff_top_07,2026-12-21,c5bf90b,top,sign-off,134.2,,-23.2,,0,1937.3,14177,"signoff run --record on top_eco_06: SIGNOFF OPEN, 27 passed; open: slack (shift hold at scan_in[35]), electrical (25 slew pins); IR 0.71/0.63%; 136.8 mW; DRC none beyond a stock block's"
