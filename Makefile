@@ -63,6 +63,10 @@ early: $(CHANNEL_PLACED) $(TOP_SYNTH)
 # make -j2 the partition is signed off while the top is built. A verdict is
 # kept in a file and the last step reads both, so that each part runs
 # whatever the others give.
+# SIGNOFF_ARGS adds options to each level's run, such as --record on the
+# run whose figures are committed to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 OWN_CHECKS = scan-shift-channel scan-shift-top scan-shift-bad \
              reset-xstate reset-xstate-bad \
              check-targets check-targets-bad top-check \
@@ -72,13 +76,13 @@ OWN_CHECKS = scan-shift-channel scan-shift-top scan-shift-bad \
 signoff-channel: vectors $(CHANNEL_FINAL)
 	mkdir -p build/signoff
 	rm -f build/signoff/dsc_channel.verdict
-	signoff run $(SIGNOFF_CHANNEL) && echo PASS >build/signoff/dsc_channel.verdict \
+	signoff run $(SIGNOFF_CHANNEL) $(SIGNOFF_ARGS) && echo PASS >build/signoff/dsc_channel.verdict \
 	  || echo FAIL >build/signoff/dsc_channel.verdict
 
 signoff-top: vectors $(TOP_ECO)
 	mkdir -p build/signoff
 	rm -f build/signoff/avezzano_dsc.verdict
-	signoff run $(SIGNOFF_TOP) && echo PASS >build/signoff/avezzano_dsc.verdict \
+	signoff run $(SIGNOFF_TOP) $(SIGNOFF_ARGS) && echo PASS >build/signoff/avezzano_dsc.verdict \
 	  || echo FAIL >build/signoff/avezzano_dsc.verdict
 
 signoff: signoff-channel signoff-top

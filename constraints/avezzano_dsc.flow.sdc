@@ -31,5 +31,12 @@ set_input_delay {*}$core_clock -min -$shift_hold_margin \
   [get_ports {scan_in[*] scan_en adc*_sample[*] adc*_valid}]
 
 # scan_in[35] and scan_en also shift the APB chain on pclk, which the
-# functional constraints time scan_in[35] against only on clk_core
-set_input_delay {*}$apb_clock -min -$shift_hold_margin -add_delay [get_ports {scan_in[35] scan_en}]
+# functional constraints time scan_in[35] against only on clk_core. pclk
+# reaches the APB registers straight from its port in both modes, without
+# the test clock mux, so the shift mode's hold on pclk is taken as it
+# stands (-min 0), and the flow's hold margin comes on top. An input 35 ps
+# earlier asked for more delay on scan_in[35] than its 52.9 ps of setup in
+# the functional mode (clk_core to pclk) allow, and hold repair then left
+# the path as it was (-57.1 ps in the flow, -23.2 ps at sign-off, run
+# top_route_07).
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports {scan_in[35] scan_en}]

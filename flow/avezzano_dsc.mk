@@ -20,10 +20,13 @@ TOP_ECO    := $(TOP_BUILD)/eco.gds
 
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/avezzano_dsc/eco
 
-# With TOP_ECO_REPAIR=0 the ECO stage trims the partitions' clock pins
-# alone, which needs no routing, and skips the slew and hold repairs and
-# their routing
-TOP_ECO_REPAIR ?= 1
+# By default the ECO stage trims the partitions' clock pins alone, which
+# needs no routing. With TOP_ECO_REPAIR=1 it also repairs slew and hold on
+# the extracted wires and routes the changed nets again; on this top the
+# router took 42 minutes for its first pass over 51 changed nets and had
+# 210 violations left 29 minutes into the second (run top_eco_05), so the
+# flow's own repairs are made to leave the routed top clean instead.
+TOP_ECO_REPAIR ?= 0
 
 # The partition's final database and parasitics, as its own flow leaves them
 CHANNEL_FINAL_DB   ?= $(TOP_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base/6_final.odb
@@ -114,6 +117,7 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/place.hash \
 TOP_GRT_INPUTS = $(TOP_BUILD)/cts.hash \
                  $(TOP_FLOW)/route.mk \
                  $(TOP_FLOW)/fastroute.tcl \
+                 $(TOP_FLOW)/pre_global_route.tcl \
                  $(TOP_FLOW)/pll_nets.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/grt.hash \

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pll_nets.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 
 # Antennas are repaired after global routing and again after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
