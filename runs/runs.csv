@@ -47,3 +47,5 @@ top_eco_06,2026-12-21,c5bf90b,top,eco,135.2,,,,,,14177,"clock pin trim alone (TO
 flat_03,2026-12-21,6128c91,flat,flat timing,21.6,,-23.2,,,,,"top_route_07 untrimmed: offsets -10.7 to +7.2 ps SS, -10.4 to +1.3 FF (u_ch7 misses); hold scan_in[35] shift; 0 untimed"
 flat_04,2026-12-21,c5bf90b,flat,flat timing,21.5,,-23.2,,,,,"top_eco_06 (trimmed clock pins): offsets -2.7 to +2.2 ps SS, -7.8 to -0.3 FF; every port group met at every placement; hold miss only scan_in[35] in shift (-23.2 SS, -16.7 FF); 0 untimed"
 signoff_top_07,2026-12-21,c5bf90b,top,sign-off,134.2,,-23.2,,0,1937.3,14177,"signoff run --record on top_eco_06: SIGNOFF OPEN, 27 passed; open: slack (shift hold at scan_in[35]), electrical (25 slew pins); IR 0.71/0.63%; 136.8 mW; DRC none beyond a stock block's"
+channel_17,2026-12-21,5e18ac0,partition,routed,15.9,0.0,8.5,0,0,2869.5,22089,"make -j2 signoff from an empty build (run make_signoff_01): synthesis to GDS in 52 minutes on 8 threads, 27 of them in detailed routing, 0 violations; signoff run --record: SIGNOFF PASS, 28 passed; every recorded figure equal to channel_16's (runs/signoff.csv unchanged); IR 0.49% VSS; 53.8% utilization; 15.2 mW"
+release_channel_01,2026-12-21,5e18ac0,partition,sign-off,15.9,,8.5,,0,2869.5,22089,"signoff run --release on channel_17: SIGNOFF PASS, 29 passed with the record check (19 of 19 figures within 2%), 31 minutes at -j 4"
