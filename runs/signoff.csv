@@ -4,19 +4,19 @@ avezzano_dsc,bench_latency_cycles,2
 avezzano_dsc,bench_output_gsps,34
 avezzano_dsc,bench_window_from_ns,4699.3
 avezzano_dsc,bench_window_to_ns,6747.3
-avezzano_dsc,cell_area_um2,1937.33
+avezzano_dsc,cell_area_um2,1985.55
 avezzano_dsc,core_area_um2,89355.6
 avezzano_dsc,die_area_um2,91968.3
 avezzano_dsc,excepted_endpoints,4380
 avezzano_dsc,exceptions,17
-avezzano_dsc,hold_slack_ns,-0.023225
+avezzano_dsc,hold_slack_ns,0.00576
 avezzano_dsc,max_delays_ns,10.941
 avezzano_dsc,period_ns,16
-avezzano_dsc,power_mw,136.76
-avezzano_dsc,setup_slack_ns,0.134206
+avezzano_dsc,power_mw,136.866
+avezzano_dsc,setup_slack_ns,0.083637
 avezzano_dsc,synth_cells,8924
 avezzano_dsc,timed_endpoints,14649
-avezzano_dsc,wire_length_um,331668
+avezzano_dsc,wire_length_um,331152
 dsc_channel,bench_cycles,7415
 dsc_channel,bench_latency_cycles,2
 dsc_channel,bench_output_gsps,34.004
