@@ -129,7 +129,10 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
        top's ECO is a scripted stage. Port buffers are named without brackets
        when they are made.
      - Runs channel_16 and top_route_06, both built from committed files by
-       make.
+       make; runs channel_17 and top_route_08, built by ``make -j2 signoff``
+       on a clean checkout with an empty build folder (run make_signoff_01).
+       The partition of channel_17 gave every recorded figure of
+       channel_16 again.
    * - R-2
      - high
      - The partitions' registers saw the core clock 52 to 120 ps after the
@@ -146,7 +149,11 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
        before (flat_01). The trim took the pins' spread from 17.8 to 4.8 ps
        at SS and from 11.7 to 7.1 ps at FF (top_eco_05), and flat timing of
        the trimmed top reads -2.7 to +2.2 ps at SS and -7.8 to -0.3 ps at
-       FF (flat_04): met at every placement.
+       FF (flat_04): met at every placement. On the release's top
+       (top_route_08), built from an empty folder, the trim took the spread
+       from 17.7 to 5.9 ps at SS and from 11.5 to 4.6 ps at FF, and flat
+       timing reads -2.6 to +4.0 ps at SS and -6.7 to -1.7 ps at FF
+       (flat_05).
    * - R-3
      - high
      - The top's static drop read 4.14% and 2.77% against 1.5%, and the M5
@@ -157,6 +164,8 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
      - Grid estimates top_grid_01. Sign-off on a copy of run top_route_06 with the
        clock buffers named apart: 0.71% on VDD and 0.63% on VSS. DRC of run
        top_route_06: no M6.W.2 marker and no class beyond a stock block's.
+       Sign-off of top_route_08 (run make_signoff_02): 0.71% on VDD and
+       0.63% on VSS, DRC none beyond a stock block's.
    * - R-4
      - high
      - 85 pins on nets that cross a partition broke the 320 ps slew limit,
@@ -164,34 +173,44 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
      - Port buffers are held at their pins, and each crossing gets a
        ``BUFx6f`` repeater in the band and an upsized port buffer. The
        routed ECO reads the routing settings and extracts in a session of
-       its own, which was the cause of the divergence.
+       its own, which was the cause of the divergence. The repair after
+       global routing aims 30% under the slew limit, for routed wires
+       longer than their global routes, and the PLL's ``div`` nets get
+       ``BUFx6f`` drivers before the flow holds them (floorplan 2.10).
      - Sign-off electrical: 52 pins over at SS on the upper row's
        converter outputs on top_route_06; none on top_route_07, whose
-       repeaters cover them. 25 pins remain over at SS (worst 404 ps) on
-       routed wires far longer than their estimate and on two held PLL
-       nets; the ECO stage repaired them (top_eco_05), but its routing did
-       not finish within the session, a miss.
+       repeaters cover them; 25 over at SS (worst 404 ps) on top_route_07
+       on routed wires far longer than their estimate and on two held PLL
+       nets. On top_route_08, with the slew margin and the ``div`` drivers,
+       none over at any corner, worst 308.1 ps at ``u_pll/div[11]``
+       (sign-off in run make_signoff_02), with no routed ECO.
    * - R-5
      - high
      - Hold missed at func FF and at the scan inputs in shift.
      - Hold is repaired after the tree at SS and FF with ``scan_en``'s hold
        included, and against inputs 35 ps earlier at the ports that the
        shift mode times on ``scan_clk``, whose longer insertion through the
-       test clock mux costs them hold in shift. The ECO repairs each mode in
-       a session of its own.
+       test clock mux costs them hold in shift. On ``pclk``, which reaches
+       the APB chain without the mux, ``scan_in[35]`` and ``scan_en`` are
+       held as the shift mode holds them, since an input 35 ps earlier
+       asked for more delay than the port's functional setup allows. The
+       ECO repairs each mode in a session of its own.
      - Sign-off slack on top_route_07: every functional path met, and in
        shift one endpoint misses, ``u_apb_slave.state[3]`` behind
        ``scan_in[35]`` at -23.2 ps (SS), which the flow could not repair
-       within that port's functional setup. The ECO stage repaired it
-       (+28.6 ps) but did not finish its routing (top_eco_05), a miss.
+       within that port's functional setup. On top_route_08, with the
+       ``pclk`` input as the shift mode gives it: hold met in every mode and
+       corner, +8.7 ps in func at FF and +25.7 ps (SS) and +5.8 ps (FF) in
+       shift at the same endpoint (sign-off in run make_signoff_02; flat
+       timing flat_05 gives the same figures).
    * - R-6
      - medium
      - Flat timing in shift left 2,600 partition registers untimed, and
        ``scan_en``'s own network was timed in no mode.
      - ``scan_en`` is a west-edge input on ``scan_clk`` in the shift mode of
        both levels (specification 7.1).
-     - ``make flat-timing``: untimed registers 0 in both modes (run flat_01
-       and flat_02).
+     - ``make flat-timing``: untimed registers 0 in both modes (runs
+       flat_01, flat_02 and flat_05).
    * - R-7
      - medium
      - The four-state reset simulation did not fail on a missing reset of
@@ -214,8 +233,8 @@ the testbench runs (``+test=NAME``) and the project's own scripts.
      - medium
      - The partition held 50.1% of its core against 54%.
      - The outline is frozen at 56.16 x 114.48 um.
-     - Run channel_16: 53.8% (``make check-targets``, sign-off figure
-       utilisation_pct).
+     - Runs channel_16 and channel_17: 53.8% (``make check-targets``,
+       sign-off figure utilisation_pct).
    * - A-1
      - high
      - The partition's ``rst_n`` port reached about 2,900 flip-flops and

@@ -644,45 +644,57 @@ arrival rather than the tree builder.
 
 The nets on the PLL's signal pins are held through repair, since incremental
 global routing could not route a buffered one through the keep-out's
-blockages. Each net that crosses a partition has a ``BUFx6f`` repeater in the
+blockages. Before they are held, the drivers of the sixteen ``div`` nets,
+buffers that placement stands about 75 um from the PLL, take the strongest
+size of their kind (``BUFx2`` to ``BUFx6f``): behind ``BUFx2`` two of them
+broke the slew limit at the PLL's pins once routed (run top_route_07). The
+repair after global routing aims 30% under the slew limit, since routed
+wires come out longer than their global routes: 23 pins on the top's scan
+and data nets read 322 to 404 ps at SS on top_route_07, whose repair aimed
+at the limit itself. Each net that crosses a partition has a ``BUFx6f`` repeater in the
 band beside the row that it crosses, and the port buffer that drives such a
 crossing is a ``BUFx6f``, so that no driver sees more than a partition's
 height of wire. The partitions' GDS is merged into the top's, and the PLL and
 the SRAMs stand as black boxes.
 
-The picture below shows the placed top of run top_route_07 as a map of
+The picture below shows the placed top of run top_route_08 as a map of
 its standard cells' density, written by flow/layout_picture.tcl from the
 placed database: the band between the rows and the channels hold the top's
-cells, and the region above the PLL stays empty (section 2.1).
+cells, and the region above the PLL stays empty (section 2.1). The placed
+top of run top_route_07 gave the same picture, since the changes between
+the two runs act after placement.
 
 .. image:: images/avezzano_dsc_placed.png
    :width: 480
-   :alt: Placed top level of run top_route_07, standard cell density
+   :alt: Placed top level of run top_route_08, standard cell density
 
-The table below gives the routed top of run top_route_07 with its clock
-pins trimmed by the ECO stage (top_eco_06), and flat timing on it (flat_04).
+The table below gives the routed top of run top_route_08 with its clock
+pins trimmed by the ECO stage, signed off in run make_signoff_02, and flat
+timing on it (flat_05).
 
 =======================================  =============  ==================
 Figure                                   Target         Routed
 =======================================  =============  ==================
 Routing violations                       0              0
-Top cells (fill and taps aside)                         14,177
-SLVT share, top and in total             28% at most    14.0%, 15.7%
-Partition clock pins' spread, SS, FF                    17.8, 11.7 ps
+Top cells (fill and taps aside)                         14,470
+SLVT share, top and in total             28% at most    13.9%, 15.7%
+Partition clock pins' spread, SS, FF                    17.7, 11.5 ps
 before the trim
-Partition clock pins' spread, SS, FF                    4.8, 7.1 ps
+Partition clock pins' spread, SS, FF                    5.9, 4.6 ps
 after the trim
-Mean register clock arrival, top, SS                    523.0 ps
-Partition registers after top, SS        10 ps          -2.7 to +2.2 ps
-Partition registers after top, FF        10 ps          -7.8 to -0.3 ps
-``clk_south``, ``clk_north`` against     30 ps          +1.3, -11.9 ps
+Mean register clock arrival, top, SS                    523.9 ps
+Partition registers after top, SS        10 ps          -2.6 to +4.0 ps
+Partition registers after top, FF        10 ps          -6.7 to -1.7 ps
+``clk_south``, ``clk_north`` against     30 ps          -0.1, -13.4 ps
 their port registers, SS
+Worst slew, SS                           320 ps         308.1 ps
 Flat setup WNS, func, SS                 0 ps           +21.5 ps
-Flat hold WNS, func, FF                  0 ps           +6.5 ps
-Flat hold WNS, shift, SS                 0 ps           -23.2 ps
+Flat hold WNS, func, FF                  0 ps           +8.7 ps
+Flat hold WNS, shift, SS and FF          0 ps           +25.7, +5.8 ps
 =======================================  =============  ==================
 
-The shift-mode hold miss is the APB chain's first flop behind
-``scan_in[35]``. The flow's repair could not add the delay there without
-breaking that port's functional setup (run top_route_07); the ECO stage's
-repair mends it, but its routing did not finish (top_eco_05).
+The worst hold in shift is the APB chain's first flop behind
+``scan_in[35]``, which top_route_07 missed by 23.2 ps at SS: the flow now
+repairs it against the input that the shift mode gives the port on
+``pclk``, and the worst setup path of the functional mode, +83.6 ps at SS,
+is the same path with that delay in it.

@@ -337,9 +337,10 @@ The 36 chains hold 17,805 scan flip-flops. The longest chain is 630 long, so a
 full load takes 630 shift cycles, 6.3 us at 100 MHz. The scan flip-flops have
 only an inverting output, so every stage inverts and a chain of odd length
 delivers the complement of what was shifted in (Avezzano-DSC Floorplan,
-section 1.8). The partition's lengths are those that the scan stitch of run
-channel_16 reported. The top's are those of run top_route_04, whose
-``make scan-shift-top`` shifted all 36 chains. The flow's stitch step logs
+section 1.8). The lengths are those that ``make scan-shift-channel`` and
+``make scan-shift-top`` reported in run make_signoff_02, on the partition of
+run channel_17 and the top of run top_route_08, with all 36 chains
+shifted. The flow's stitch step logs
 each chain of the top in its global placement log (``FLW-0982``) and each
 chain of the partition in the partition's (``FLW-0932``), and
 ``make scan-shift-top`` writes the length of every chain to
@@ -528,37 +529,21 @@ The items below limit what the views and the sign-off figures show.
 8.2 Open items
 --------------
 
-The items below are open in ``signoff/pending``, on the routed top of run
-top_route_07 with its clock pins trimmed (top_eco_06) and flat timing on it
-(flat_04).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 48 18
-
-   * - Item
-     - Figure against limit
-     - Run
-   * - Slew, SS
-     - 25 pins over 320 ps, worst 404 ps: scan inputs of a few top
-       registers on routed detours, and ``u_pll/div[13]`` and ``div[2]``
-     - top_eco_06
-   * - Hold, shift
-     - -23.2 ps (SS) and -16.7 ps (FF) at ``u_apb_slave.state[3]`` behind
-       ``scan_in[35]``, one endpoint, against 0 ps
-     - top_eco_06, flat_04
-
-The ECO stage repairs both (top_eco_05); its routing of the changed nets
-did not finish within the session.
+``signoff/pending`` is empty: no item of either level is open on the
+released layout (run make_signoff_02, flat timing flat_05). The known limits
+of section 8.1 stay, and so does partition mutant 2, which differs only at a
+frame position that the counter never reaches.
 
 9 Figures of the released layout
 ================================
 
 The table below gives the figures that the released layout of both levels
-must show, each from the sign-off item or the project's own check named.
-No release is declared yet. The figures are those of the routed top of run
-top_route_07 with its partitions' clock pins trimmed (top_eco_06), signed
-off at commit c5bf90b, and of flat timing on it (flat_04).
+shows, each from the sign-off item or the project's own check named. They
+are those of Release 1.0: the routed top of run top_route_08 with its
+partitions' clock pins trimmed by the ECO stage, on the partition of run
+channel_17, both built by ``make -j2 signoff`` from an empty build folder
+(run make_signoff_01, commit 5e18ac0), signed off with every own check in
+run make_signoff_02 (commit 7c77fea), and flat timing on them (flat_05).
 
 .. list-table::
    :header-rows: 1
@@ -572,105 +557,105 @@ off at commit c5bf90b, and of flat timing on it (flat_04).
    * - Static drop, top, ``VDD``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VDD``
-     - 0.71% VDD, 0.63% VSSVDD
-     - top_eco_06
+     - 0.71%
+     - make_signoff_02
    * - Static drop, top, ``VSS``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VSS``
-     - 0.71% VDD, 0.63% VSSVSS
-     - top_eco_06
+     - 0.63%
+     - make_signoff_02
    * - Static drop, top, ``VDD_PLL``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VDD_PLL``
      - 0% (the PLL views carry no power)
-     - top_eco_06
+     - make_signoff_02
    * - Static drop, top, ``VSS_PLL``
      - 1.5%
      - ``avezzano_dsc:ir:drop/VSS_PLL``
      - 0% (the PLL views carry no power)
-     - top_eco_06
+     - make_signoff_02
    * - Static drop, partition, ``VDD`` and ``VSS``
      - 0.5%
      - ``dsc_channel:ir:drop/VDD``, ``drop/VSS``
      - 0.28% VDD, 0.49% VSS
-     - channel_16
+     - make_signoff_02
    * - Power, workload, TT
      - none
      - ``avezzano_dsc:power:total``
-     - 136.8 mW
-     - top_eco_06
+     - 136.9 mW
+     - make_signoff_02
    * - Setup slack, func, SS
      - 0 ps
      - ``avezzano_dsc:slack:setup/func/SS``
-     - +134.2 ps
-     - top_eco_06
+     - +83.6 ps
+     - make_signoff_02
    * - Hold slack, func, FF
      - 0 ps
      - ``avezzano_dsc:slack:hold/func/FF``
-     - +6.5 ps
-     - top_eco_06
+     - +8.7 ps
+     - make_signoff_02
    * - Setup slack, shift, SS
      - 0 ps
      - ``avezzano_dsc:slack:setup/shift/SS``
-     - +2072.5 ps
-     - top_eco_06
+     - +2068.7 ps
+     - make_signoff_02
    * - Hold slack, shift, worst corner
      - 0 ps
      - ``avezzano_dsc:slack:hold/shift/*``
-     - -23.2 ps at SS, a miss
-     - top_eco_06
+     - +5.8 ps at FF
+     - make_signoff_02
    * - Flat setup slack, func and shift, SS
      - 0 ps
      - ``make flat-timing``, ``setup``
-     - +21.5 ps func, +1825.1 ps shift
-     - flat_04
+     - +21.5 ps func, +1869.5 ps shift
+     - flat_05
    * - Flat hold slack, func and shift, FF
      - 0 ps
      - ``make flat-timing``, ``hold``
-     - +6.5 ps func, -16.7 ps shift, a miss
-     - flat_04
+     - +8.7 ps func, +5.8 ps shift
+     - flat_05
    * - Clock offset between levels, SS, ``u_ch0`` to ``u_ch7``
      - 10 ps
      - ``make flat-timing``, ``offset/u_ch*``
-     - -2.7 to +2.2 ps
-     - flat_04
+     - -2.6 to +4.0 ps
+     - flat_05
    * - Clock offset between levels, FF, ``u_ch0`` to ``u_ch7``
      - 10 ps
      - ``make flat-timing``, ``offset/u_ch*``
-     - -7.8 to -0.3 ps
-     - flat_04
+     - -6.7 to -1.7 ps
+     - flat_05
    * - ``clk_south`` against its port registers, SS and FF
      - 30 ps
      - ``make flat-timing``, ``skew/clk_south``
-     - +1.3 ps SS, -2.3 ps FF
-     - flat_04
+     - -0.1 ps SS, -3.1 ps FF
+     - flat_05
    * - ``clk_north`` against its port registers, SS and FF
      - 30 ps
      - ``make flat-timing``, ``skew/clk_north``
-     - -11.9 ps SS, -9.6 ps FF
-     - flat_04
+     - -13.4 ps SS, -10.5 ps FF
+     - flat_05
    * - PLL ``div`` setup and hold slack to ``pclk``
      - 0 ps
      - ``make flat-timing``, ``pll/div/setup``, ``pll/div/hold``
-     - setup +9140.2 ps, hold +83.9 ps
-     - flat_04
+     - setup +9160.8 ps, hold +74.9 ps
+     - flat_05
    * - PLL ``lock`` and ``frame_sync`` slack
      - 0 ps
      - ``make flat-timing``, ``pll/lock/*``, ``pll/frame_sync/*``
-     - hold +33.0 ps at worst
-     - flat_04
+     - hold +32.4 ps at worst
+     - flat_05
    * - Pins over the slew limit
      - 0
      - ``avezzano_dsc:electrical:slew/*``
-     - 25 at SS, a miss
-     - top_eco_06
+     - 0, worst 308.1 ps
+     - make_signoff_02
    * - DRC markers beyond a stock block's
      - 0
      - ``avezzano_dsc:drc``
      - none beyond a stock block's
-     - top_eco_06
+     - make_signoff_02
    * - Scan chains shifted, with their lengths
      - 36 of 36
      - ``make scan-shift-top``
      - 36 of 36, 629, 629, 630, 109 flops and 32 of 494
-     - top_eco_06
+     - make_signoff_02

@@ -64,11 +64,13 @@ The top's GDS is assembled by its own flow, which merges the partition's GDS
 into it. The kit has no layout of the SRAM ``fakeram7_128x64`` and the
 analog team none yet of the PLL ``dsc_pll``, so both are empty cells in the
 GDS and must be filled in by chip integration. Read with KLayout,
-the top's GDS from run top_eco_02 holds the cell ``dsc_channel`` with 192,494
-shapes of its own and 11,059,107 with its children, placed eight times in
-orientation R0. It holds the partition layout as it stood when the top was
-finished, so a partition that is routed again reaches the top's GDS only
-when the top is finished again.
+the top's GDS from run top_route_08 holds the cell ``dsc_channel`` with
+192,522 shapes of its own and 10,549,373 with its children, placed eight
+times in orientation R0; the partition's own GDS of run channel_17 holds the
+same 192,522 shapes of its own and 5,661,277 with its children. Both GDS
+files were built in one ``make`` (run make_signoff_01), so the top holds the
+partition layout that was signed off. A partition that is routed again
+reaches the top's GDS only when the top is finished again.
 
 4 Abstracts
 ===========
@@ -187,25 +189,25 @@ view and fails on any miss.
 9 Runs
 ======
 
-The views were written by ``make views-top`` on the database of run top_eco_02
-and by ``make views-channel`` on the partition's final database as routed
-after it. Every check passed. On a folder with a missing GDS, an empty LEF, an
-SS model under the FF name and a TT model at 0.63 V, the check printed a MISS
-line for each and failed. Each GDS compares equal to the file that sign-off
-reads, and each SPEF matches the flow's own extraction of the same database.
-The top's SPEF also matches sign-off's extraction of run top_eco_02 apart from
-the hierarchy divider. The partition's timing model at FF is identical to the
-one that the top's flow writes from the same database. The table below gives
-the abstracts of those runs.
+The views were written by ``make views``, the last step of ``make -j2
+signoff`` in run make_signoff_02, from the databases of runs top_route_08
+and channel_17, which run make_signoff_01 built in the same checkout. Every
+check of ``flow/views/check_views.sh`` passed on both levels. When the
+check was written, on a folder with a missing GDS, an empty LEF, an SS model
+under the FF name and a TT model at 0.63 V, it printed a MISS line for each
+and failed; ``make views`` does not run that bad case, and it was not run
+again on these views. Each GDS compares equal byte for byte to the file that
+sign-off reads, and each SPEF is the flow's own extraction of the same
+database, equal to it but for the date in its header (``cmp`` and ``diff``
+on the files of run make_signoff_02). The table below gives the abstracts
+of those runs.
 
 ================  ===================  ==============================
 Level             Abstract (um)        Database
 ================  ===================  ==============================
-``dsc_channel``   56.16 x 114.48       routed after run top_eco_02
-``avezzano_dsc``  332.64 x 276.48      run top_eco_02
+``dsc_channel``   56.16 x 114.48       run channel_17
+``avezzano_dsc``  332.64 x 276.48      run top_route_08
 ================  ===================  ==============================
 
-The top of run top_eco_02 was built on the partition of 56.16 x 123.12 um, so
-its GDS and its timing models hold that partition and not the one routed
-after it. The two levels' views agree again once the top is built on the new
-partition. No chip-level flow has read the views yet.
+The top was built on the partition of the same run, so the two levels'
+views agree. No chip-level flow has read the views yet.

@@ -49,3 +49,9 @@ flat_04,2026-12-21,c5bf90b,flat,flat timing,21.5,,-23.2,,,,,"top_eco_06 (trimmed
 signoff_top_07,2026-12-21,c5bf90b,top,sign-off,134.2,,-23.2,,0,1937.3,14177,"signoff run --record on top_eco_06: SIGNOFF OPEN, 27 passed; open: slack (shift hold at scan_in[35]), electrical (25 slew pins); IR 0.71/0.63%; 136.8 mW; DRC none beyond a stock block's"
 channel_17,2026-12-21,5e18ac0,partition,routed,15.9,0.0,8.5,0,0,2869.5,22089,"make -j2 signoff from an empty build (run make_signoff_01): synthesis to GDS in 52 minutes on 8 threads, 27 of them in detailed routing, 0 violations; signoff run --record: SIGNOFF PASS, 28 passed; every recorded figure equal to channel_16's (runs/signoff.csv unchanged); IR 0.49% VSS; 53.8% utilization; 15.2 mW"
 release_channel_01,2026-12-21,5e18ac0,partition,sign-off,15.9,,8.5,,0,2869.5,22089,"signoff run --release on channel_17: SIGNOFF PASS, 29 passed with the record check (19 of 19 figures within 2%), 31 minutes at -j 4"
+top_route_08,2026-12-21,5e18ac0,top,routed,83.6,0.0,5.8,0,0,1985.6,14470,"built from an empty cache in make_signoff_01 with the pclk hold input at scan_in[35] and scan_en, BUFx6f div drivers before holding the PLL nets, and global route repair 30% under the slew limit: CTS hold +6.1 ps (was -57.5), GRT 199 slew nets repaired, 0 overflow, DRT 82 minutes to 0 violations; ECO stage trim only, spread 17.7 to 5.9 ps SS, 11.5 to 4.6 ps FF; figures are sign-off's (signoff_top_08)"
+make_signoff_01,2026-12-21,5e18ac0,both,make signoff,,,,,,,,"make -j2 signoff SIGNOFF_ARGS=--record on a clean clone with an empty build folder, 14:19 to 17:29: both levels built (channel_17, top_route_08), partition SIGNOFF PASS; the top's sign-off failed electrical and slack only on the pending rows slew/* and hold/*, with nothing failing under them, and was stopped"
+make_signoff_02,2026-12-21,7c77fea,both,make signoff,83.6,,5.8,,0,,,"make -j2 signoff SIGNOFF_ARGS=--record again in the same checkout with those rows dropped, 17:29 to 18:44: no stage redone; SIGNOFF PASS dsc_channel (28 passed) and avezzano_dsc (29 passed); every own check and its bad case passed; make views wrote every view; exit code 0"
+signoff_top_08,2026-12-21,7c77fea,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --record on top_route_08 in make_signoff_02: SIGNOFF PASS, 29 passed in 46 minutes; 0 pins over the slew limit (worst u_pll/div[11] 308.1 ps); hold +34.7 func SS, +8.7 func FF, +25.7 shift SS, +5.8 shift FF; IR 0.71% VDD, 0.63% VSS; 136.9 mW; DRC none beyond a stock block's"
+flat_05,2026-12-21,7c77fea,flat,flat timing,21.5,,5.8,,,,,"make flat-timing in make_signoff_02 on top_route_08 and channel_17: 0 misses at SS and FF in func and shift; offsets -2.6 to +4.0 ps SS, -6.7 to -1.7 ps FF; clk_south -0.1/-3.1, clk_north -13.4/-10.5 ps; 0 untimed of 17,820 registers; the same target in a folder of its own beforehand gave the same report"
+release_top_01,2026-12-21,daced4c,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --release on top_route_08 with signoff/pending empty: SIGNOFF PASS, 30 passed with the record check (20 of 20 figures within 2% of runs/signoff.csv) and the partition's release verdict, 70 minutes at -j 6; Release 1.0"
