@@ -80,7 +80,8 @@
       "+test=relock",
       "+test=valid_gaps",
       "+test=registers",
-      "+test=delay_sweep"
+      "+test=delay_sweep",
+      "+test=sticky_clear"
     ],
     "timescale": "1ns/1ps"
   },

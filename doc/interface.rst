@@ -146,9 +146,11 @@ k below ``N_SPUR``. With ``N_SPUR`` = 1 only spur 0 exists.
 
 ``CONTROL``, ``STEP``, ``DELAY`` and ``SEED`` take effect at the next frame
 start and read back as written. ``COMMAND`` reads as zero. ``OVERRUN``,
-``OUT_SAT`` and ``COEF_SAT`` are cleared by writing 1 to them. Ops 0, 6 and 7
-do nothing and set no bit. The accumulators read as they are in the cycle of
-the read, so a read is repeatable only while the loops are frozen.
+``OUT_SAT`` and ``COEF_SAT`` are cleared by writing 1 to them. ``OUT_SAT`` is
+set in every cycle in which a corrected sample is clamped, valid or not, and
+``COEF_SAT`` in every cycle in which an accumulator update is clamped. Ops 0,
+6 and 7 do nothing and set no bit. The accumulators read as they are in the
+cycle of the read, so a read is repeatable only while the loops are frozen.
 
 5 Where requests meet
 =====================
@@ -166,6 +168,13 @@ to the same word                    write is running, and runs after it
                                     otherwise.
 LOAD and an update in one cycle     The LOAD wins.
 CLEAR and an update in one cycle    The CLEAR wins.
+Write of 1 to ``OUT_SAT`` or        The clamp wins and the bit stays set. The
+``COEF_SAT`` in a cycle that        write clears it only in a cycle with no clamp.
+clamps
+Write of 1 to ``OVERRUN`` and a     Cannot meet. Both are writes on the channel
+dropped command                     register bus, which carries one request at a
+                                    time, so they act in different cycles. The
+                                    later one decides.
 Two writes to a configuration       The last one written before the frame start
 register in one frame               takes effect.
 FREQ written twice in one frame     The last one takes effect at the frame start.
@@ -180,8 +189,9 @@ DIV access while ``rst_n`` is low   ``pslverr``, ``DIV`` keeps 17.
 or its release is not yet seen
 on ``pclk``
 ``presetn`` alone                   ``DIV`` and the core are undisturbed.
-Status read and a core reset        ``CORE_RESET_SEEN`` is set again while the
-                                    reset lasts, so a clear during it does not stick.
+Write of 1 to ``CORE_RESET_SEEN``   The reset wins and the bit stays set, also in
+while ``CORE_IN_RESET`` is 1        a read right after the write. A clear sticks
+                                    once ``CORE_IN_RESET`` is 0.
 ==================================  ================================================
 
 6 Transfer timing and resets

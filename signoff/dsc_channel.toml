@@ -142,11 +142,12 @@ model = ["views/dsc_pll_model.sv"]
 # Coverage
 # =============================================================================
 
-# Commands and resets on exact partition cycles, which the bridge cannot place
+# Commands, resets and sticky clears on exact partition cycles, which the
+# bridge cannot place
 [[extra_bench]]
 top       = "dsc_channel_tb"
 files     = ["tb/dsc_channel_tb.sv"]
-plusargs  = ["+test=frame_edges", "+test=port_traffic"]
+plusargs  = ["+test=frame_edges", "+test=port_traffic", "+test=sticky_edges"]
 timescale = "1ns/1ps"
 
 [[coverage.exclude]]

@@ -187,6 +187,7 @@ class Source:
     gaps: tuple = ()
     quiet: bool = False
     impulses: tuple = ()
+    constant: int = None
 
 
 @dataclasses.dataclass
@@ -232,6 +233,8 @@ def converter_samples(source, cycle, levels, rng):
         return [rng.randint(-8192, 8191) for _ in range(4)], 0
     if source.quiet:
         return [0] * 4, 1
+    if source.constant is not None:
+        return [source.constant] * 4, 1
     samples = []
     for phase in range(4):
         n = 4 * cycle + phase
@@ -401,6 +404,7 @@ class Scenario:
         self.slot = 0
         self.scan_cycles = 0
         self.preset_cycle = 0
+        self.outcomes = {}
         self.segment(START_POWER, RESTART_POWER)
 
     # -------------------------------------------------------------------------
@@ -511,6 +515,13 @@ class Scenario:
 
     def channel_read(self, channel, word, mask=MASK32):
         return self.read(channel_address(channel, word), mask=mask)
+
+    # Channel STATUS read with the outcome that the specification states,
+    # which the model must give too
+    def status_outcome(self, channel, value):
+        event = self.channel_read(channel, model.REG_STATUS)
+        self.outcomes[len(self.events) - 1] = value
+        return event
 
     # The testbench adds a read of FREQ[0] when the count of bridged
     # transfers has the other parity, since an earlier answer may vary.
@@ -1407,16 +1418,103 @@ def run_delay_sweep():
     return scenario
 
 
+# Held converter samples, and the channel STATUS bits that a write of 1 clears
+FULL_SCALE    = 8191
+NEGATIVE_FULL = -8192
+STICKY_ALL    = CHANNEL_OVERRUN | CHANNEL_OUT_SAT | CHANNEL_COEF_SAT
+
+
+def run_sticky_clear():
+    """Sticky bits cleared while their events go on, after they stop, and in a core reset."""
+    scenario = Scenario("sticky_clear", 121)
+    held = Source(constant=FULL_SCALE)
+    for channel in range(3, CHANNELS):
+        scenario.source(channel, Source(tones=((97, 900.0, 0.3 * channel),), noise=25.0))
+    scenario.source(0, held)
+    scenario.source(1, held)
+    scenario.source(2, Source(quiet=True))
+
+    # FREQ stays 0, so spur 0 has cosine 2047 and sine 0 at every phase. A
+    # spur step of 2^0 then takes the I accumulator past its range in every
+    # update while full-scale samples come in, and COEF_SAT is set each cycle.
+    scenario.frame(1)
+    scenario.status_sequence()
+    for channel in (0, 1):
+        scenario.channel_write(channel, model.REG_STEP, step_word(31, 0))
+    for channel in (0, 1):
+        scenario.channel_write(channel, model.REG_CONTROL, CONTROL_SPUR)
+
+    # Channel 0 frozen at the top of the range, where a negative full-scale
+    # input saturates its output every cycle
+    scenario.frame(scenario.end_frame())
+    scenario.channel_write(0, model.REG_CONTROL, 0)
+    frozen = scenario.end_frame()
+    scenario.source(0, Source(constant=NEGATIVE_FULL), cycle=frozen * FRAME + 20)
+
+    # Clear while the event goes on: that bit stays set, the others clear.
+    # The event sets the bit again in the cycles after the clear, and these
+    # reads give the same answer whichever of the two wins. The partition
+    # run sticky_edges places a clear in the last cycle of an event instead.
+    for channel, outcome in ((1, CHANNEL_BUSY | CHANNEL_COEF_SAT), (0, CHANNEL_BUSY | CHANNEL_OUT_SAT)):
+        scenario.frame(scenario.end_frame())
+        scenario.channel_write(channel, model.REG_COMMAND, command_word(model.OP_SAVE, 5 + channel))
+        scenario.channel_write(channel, model.REG_COMMAND, command_word(model.OP_SAVE, 5 + channel))
+        scenario.channel_write(channel, model.REG_STATUS, STICKY_ALL)
+        scenario.status_outcome(channel, outcome)
+
+    # A dropped command and a clear are separate transfers, and the later one decides
+    stopped = scenario.end_frame()
+    scenario.frame(stopped)
+    scenario.channel_write(2, model.REG_COMMAND, command_word(model.OP_SAVE, 7))
+    scenario.channel_write(2, model.REG_COMMAND, command_word(model.OP_SAVE, 7))
+    scenario.status_outcome(2, CHANNEL_BUSY | CHANNEL_OVERRUN)
+    scenario.frame(stopped + 1)
+    scenario.channel_write(2, model.REG_COMMAND, command_word(model.OP_SAVE, 7))
+    scenario.channel_write(2, model.REG_STATUS, CHANNEL_OVERRUN)
+    scenario.channel_write(2, model.REG_COMMAND, command_word(model.OP_SAVE, 7))
+    scenario.status_outcome(2, CHANNEL_BUSY | CHANNEL_OVERRUN)
+
+    # Events stopped: a clear sticks
+    scenario.source(0, Source(constant=0), stopped)
+    scenario.source(1, Source(gaps=((0, 1 << 16, "zero"),)), stopped)
+    scenario.frame(scenario.end_frame())
+    for channel in (0, 1):
+        scenario.channel_write(channel, model.REG_STATUS, STICKY_ALL)
+    for channel in (0, 1):
+        scenario.status_outcome(channel, 0)
+
+    # CORE_RESET_SEEN cleared while the core is in reset, and read at once
+    scenario.rst_low(scenario.end_frame(), 90, PARITY_ANY)
+    scenario.read_after(ADDRESS_STATUS, STATUS_SEEN | STATUS_IN_RESET, RESPONSE_OKAY,
+                        mask=STATUS_SEEN | STATUS_IN_RESET, pclk=3)
+    scenario.write_after(ADDRESS_STATUS, STATUS_SEEN, RESPONSE_OKAY)
+    scenario.read_after(ADDRESS_STATUS, STATUS_SEEN | STATUS_IN_RESET, RESPONSE_OKAY,
+                        mask=STATUS_SEEN | STATUS_IN_RESET)
+    limit = scenario.rst_high(60)
+
+    # The core reset leaves every channel bit clear
+    scenario.segment(START_CADENCE, limit)
+    for channel in range(CHANNELS):
+        scenario.source(channel, Source(quiet=True))
+    scenario.frame(1)
+    scenario.status_sequence()
+    for channel in (0, 1, 2):
+        scenario.status_outcome(channel, 0)
+    scenario.finish(scenario.end_frame() + 1)
+    return scenario
+
+
 RUNS = {
-    "workload":    run_workload,
-    "plan_reload": run_plan_reload,
-    "resets":      run_resets,
-    "lock_drop":   run_lock_drop,
-    "spur_list":   run_spur_list,
-    "relock":      run_relock,
-    "valid_gaps":  run_valid_gaps,
-    "registers":   run_registers,
-    "delay_sweep": run_delay_sweep,
+    "workload":     run_workload,
+    "plan_reload":  run_plan_reload,
+    "resets":       run_resets,
+    "lock_drop":    run_lock_drop,
+    "spur_list":    run_spur_list,
+    "relock":       run_relock,
+    "valid_gaps":   run_valid_gaps,
+    "registers":    run_registers,
+    "delay_sweep":  run_delay_sweep,
+    "sticky_clear": run_sticky_clear,
 }
 
 
@@ -1445,11 +1543,13 @@ class PortSegment:
     requests: dict = None
     sources: list = None
     references: list = None
+    outcomes: dict = None
 
     def __post_init__(self):
         self.requests = {}
         self.sources = []
         self.references = []
+        self.outcomes = {}
 
 
 class PortScenario:
@@ -1496,6 +1596,12 @@ class PortScenario:
     # The write of a request in cycle c acts at the edge that ends cycle c + 1
     def write_acting(self, frame, position, word, data):
         return self.write(word, data, at(frame, position) - 1)
+
+    # Read whose answer the specification states, which the model must give too
+    def read_outcome(self, word, value):
+        cycle = self.read(word)
+        self.current.outcomes[cycle + 2] = value
+        return cycle
 
     def source(self, cycle, source):
         self.current.sources.append((cycle, source))
@@ -1556,6 +1662,10 @@ def simulate_ports(scenario):
         for cycle in range(-segment.low - 1, segment.length):
             rst_n = 0 if cycle < -1 else 1
             out = unit.outputs()
+            stated = segment.outcomes.get(cycle)
+            if stated is not None and out["reg_rdata"] != stated:
+                raise ValueError(f"{scenario.name}: answer in cycle {cycle} is {out['reg_rdata']:#x} in the model, "
+                                 f"the stated outcome is {stated:#x}")
             while sources and sources[0][0] <= cycle:
                 source = sources.pop(0)[1]
             while references and references[0][0] <= cycle:
@@ -1766,9 +1876,66 @@ def run_port_traffic():
     return scenario
 
 
+# Cycles from a port sample to the STATUS event that it causes: one to the
+# saturation check, five for a valid sample to its accumulator update
+SATURATION_DELAY = 1
+UPDATE_DELAY     = 5
+
+
+def run_sticky_edges():
+    """Sticky bit clears in the last cycle of an event and in the cycle after it."""
+    scenario = PortScenario("sticky_edges", 131)
+    held = Source(constant=FULL_SCALE)
+    negative = Source(constant=NEGATIVE_FULL)
+    scenario.reset(4)
+    scenario.references(0, (0,) * model.N_SPUR)
+    scenario.source(0, held)
+
+    # Spur loop at a step of 2^0 on a constant cosine of 2047: every update
+    # with a valid full-scale sample takes the I accumulator past its range
+    scenario.cursor = 4
+    scenario.write(model.REG_STEP, step_word(31, 0))
+    scenario.write(model.REG_CONTROL, CONTROL_SPUR)
+
+    # COEF_SAT, with the valid input stopped after frame position 100
+    for frame, late, outcome in ((2, 0, CHANNEL_COEF_SAT), (3, 1, 0)):
+        last = at(frame, 100)
+        scenario.source(last + 1, Source(gaps=((0, 1 << 16, "zero"),)))
+        scenario.source(last + 100, held)
+        scenario.write_acting(0, last + UPDATE_DELAY + late, model.REG_STATUS, STICKY_ALL)
+        scenario.read_outcome(model.REG_STATUS, outcome)
+
+    # OUT_SAT, frozen at the top of the range with a negative full-scale
+    # input that stops after frame position 100
+    scenario.write(model.REG_CONTROL, 0, at(3, 200))
+    scenario.source(at(4, 20), negative)
+    for frame, late, outcome in ((5, 0, CHANNEL_OUT_SAT), (6, 1, 0)):
+        last = at(frame, 100)
+        scenario.source(last + 1, Source(constant=0))
+        if late == 0:
+            scenario.source(last + 100, negative)
+        scenario.write_acting(0, last + SATURATION_DELAY + late, model.REG_STATUS, STICKY_ALL)
+        scenario.read_outcome(model.REG_STATUS, outcome)
+
+    # OVERRUN: a dropped command and a clear one request apart, in each order
+    scenario.cursor = at(7, 10)
+    scenario.write(model.REG_COMMAND, command_word(model.OP_SAVE, 3))
+    scenario.write(model.REG_COMMAND, command_word(model.OP_SAVE, 3))
+    scenario.write(model.REG_STATUS, CHANNEL_OVERRUN)
+    scenario.read_outcome(model.REG_STATUS, CHANNEL_BUSY)
+    scenario.write(model.REG_COMMAND, command_word(model.OP_SAVE, 3))
+    scenario.read_outcome(model.REG_STATUS, CHANNEL_BUSY | CHANNEL_OVERRUN)
+    scenario.write(model.REG_STATUS, CHANNEL_OVERRUN)
+    scenario.write(model.REG_COMMAND, command_word(model.OP_SAVE, 3))
+    scenario.read_outcome(model.REG_STATUS, CHANNEL_BUSY | CHANNEL_OVERRUN)
+    scenario.finish(at(8, 20))
+    return scenario
+
+
 PORT_RUNS = {
     "frame_edges":  run_frame_edges,
     "port_traffic": run_port_traffic,
+    "sticky_edges": run_sticky_edges,
 }
 
 
@@ -1932,6 +2099,11 @@ def main():
     for scenario in scenarios:
         for event_index, value in reads[scenario.name].items():
             scenario.events[event_index].data = value & MASK32
+        for event_index, value in scenario.outcomes.items():
+            event = scenario.events[event_index]
+            if (event.data ^ value) & event.mask:
+                raise ValueError(f"{scenario.name}: event {event_index} reads {event.data:#x} in the model, "
+                                 f"the stated outcome is {value:#x}")
         if scenario.flags & INFO_FLAG_RESIDUAL:
             for line in check_residuals(scenario, residuals[scenario.name]):
                 print(line)
