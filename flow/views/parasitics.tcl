@@ -5,9 +5,8 @@
 # The database carries the platform's via resistances from the flow
 read_db $::env(VIEW_DB)
 
-# The kit has one rule set, so the slow and the fast extraction are the same
+# The kit has one rule set, so one extraction serves every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-write_spef $::env(VIEW_SPEF_SLOW)
-write_spef $::env(VIEW_SPEF_FAST)
+write_spef $::env(VIEW_SPEF)
