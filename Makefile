@@ -67,6 +67,10 @@ early: $(CHANNEL_PLACED) $(TOP_SYNTH)
 # run whose figures are committed to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
+# Name of the run that the own checks' reports quote, such as the flat
+# timing report and its budget table
+SIGNOFF_RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+
 OWN_CHECKS = scan-shift-channel scan-shift-top scan-shift-bad \
              reset-xstate reset-xstate-bad \
              check-targets check-targets-bad top-check \
@@ -92,7 +96,7 @@ signoff: signoff-channel signoff-top
 	  echo "$$level: $$verdict"; \
 	  [ "$$verdict" = PASS ] || status=1; \
 	done; \
-	$(MAKE) -k own-checks views || status=1; \
+	$(MAKE) -k own-checks views FLAT_TIMING_RUN='$(SIGNOFF_RUN)' || status=1; \
 	exit $$status
 
 .PHONY: own-checks

@@ -8,8 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 FLAT_TIMING_OUT             ?= $(FLAT_TIMING_ROOT)/build/flat_timing
 
-# Run name that the budget table quotes, as the runs table lists it
-FLAT_TIMING_RUN             ?= unnamed
+# Run name that the report and budget table quote, as the runs table lists it
+FLAT_TIMING_RUN             ?= flat-timing-$(shell git -C $(FLAT_TIMING_ROOT) rev-parse --short HEAD 2>/dev/null || echo unknown)
 
 # The top's final database is the ECO variant's, which its sign-off reads
 FLAT_TIMING_CHANNEL_RESULTS ?= $(FLAT_TIMING_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base
@@ -88,7 +88,7 @@ define FLAT_TIMING_ALL
 	  done; \
 	  awk -f $(FLAT_TIMING_DIR)/summary.awk $(FLAT_TIMING_RUNS:%=$(1)/%/flat_timing.log); } > $(1)/report.txt
 	cat $(1)/report.txt
-	awk -v run=$(FLAT_TIMING_RUN) -f $(FLAT_TIMING_DIR)/budgets.awk \
+	awk -v run='$(FLAT_TIMING_RUN)' -f $(FLAT_TIMING_DIR)/budgets.awk \
 	    $(FLAT_TIMING_RUNS:%=$(1)/%/flat_timing.log) > $(1)/budgets.rst \
 	  || { rm -f $(1)/budgets.rst; echo "flat-timing: FAIL, no budget table"; exit 1; }
 	test "$$(cat $(FLAT_TIMING_RUNS:%=$(1)/%/rc) | grep -cx 0)" = $(words $(FLAT_TIMING_RUNS)) \
