@@ -83,7 +83,7 @@ signoff-channel: vectors $(CHANNEL_FINAL)
 	signoff run $(SIGNOFF_CHANNEL) $(SIGNOFF_ARGS) && echo PASS >build/signoff/dsc_channel.verdict \
 	  || echo FAIL >build/signoff/dsc_channel.verdict
 
-signoff-top: vectors $(TOP_ECO)
+signoff-top: vectors $(TOP_GDS)
 	mkdir -p build/signoff
 	rm -f build/signoff/avezzano_dsc.verdict
 	signoff run $(SIGNOFF_TOP) $(SIGNOFF_ARGS) && echo PASS >build/signoff/avezzano_dsc.verdict \

@@ -17,6 +17,7 @@ TOP_GRT    := $(TOP_BUILD)/grt.odb
 TOP_ROUTED := $(TOP_BUILD)/routed.odb
 TOP_FINAL  := $(TOP_BUILD)/final.gds
 TOP_ECO    := $(TOP_BUILD)/eco.gds
+TOP_GDS    := $(TOP_BUILD)/top.gds
 
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/avezzano_dsc/eco
 
@@ -140,6 +141,10 @@ TOP_ECO_INPUTS = $(TOP_BUILD)/final.hash \
                  $(TOP_FLOW)/eco.tcl \
                  $(TOP_FLOW)/eco_check.tcl
 
+TOP_GDS_INPUTS = $(TOP_BUILD)/eco.hash \
+                 $(CHANNEL_FINAL) \
+                 $(TOP_FLOW)/gds_assemble.py
+
 top_update_hash = { cat $(filter-out FORCE,$^); echo "$(TOP_ORFS)"; } | sha256sum | cut -c1-16 >$@.new \
                     && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
@@ -185,6 +190,10 @@ $(TOP_BUILD)/eco.hash: $(TOP_ECO_INPUTS) FORCE
 	@{ cat $(filter-out FORCE,$^); echo "$(TOP_ORFS)"; echo "repair $(TOP_ECO_REPAIR)"; } | sha256sum | cut -c1-16 >$@.new \
 	  && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
+$(TOP_BUILD)/gds.hash: $(TOP_GDS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@$(top_update_hash)
+
 .PHONY: FORCE
 FORCE:
 
@@ -214,7 +223,7 @@ $(TOP_EARLY_VIEWS)/dsc_channel.lef $(foreach corner,ss tt ff,$(TOP_EARLY_VIEWS)/
 # Stages
 # =============================================================================
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-gds
 top-synth:     $(TOP_SYNTH)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_PLACED)
@@ -223,6 +232,7 @@ top-grt:       $(TOP_GRT)
 top-route:     $(TOP_ROUTED)
 top-final:     $(TOP_FINAL)
 top-eco:       $(TOP_ECO)
+top-gds:       $(TOP_GDS)
 
 # Each stage clears only its own results. A later stage reruns when its hash
 # changes or its own result is missing.
@@ -296,6 +306,21 @@ endif
 	  ECO_MODE=shift ECO_SPEF=6_1_fill.spef
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+# The top's GDS is assembled again from the ECO's DEF. The flow's merge adds
+# the partition GDS's own copy of every standard cell and via to the copy
+# already read, which doubles their shapes, so here each cell keeps the first
+# layout that a file gives it and the partition is exactly its signed-off GDS.
+$(TOP_GDS): $(TOP_BUILD)/gds.hash | $(TOP_ECO)
+	gds_files=$$($(TOP_ORFS) FLOW_VARIANT=eco print-GDSOAS_FILES | cut -d: -f2-); \
+	allow_empty=$$($(TOP_ORFS) FLOW_VARIANT=eco print-GDS_ALLOW_EMPTY | cut -d: -f2- | tr -d ' '); \
+	klayout -zz -rd tech_file=$(TOP_BUILD)/objects/asap7/avezzano_dsc/eco/klayout.lyt -rd layer_map= \
+	  -rd in_def=$(TOP_ECO_RESULTS)/6_final.def -rd design_name=avezzano_dsc \
+	  -rd in_files="$$gds_files" -rd allow_empty="$$allow_empty" \
+	  -rd out_file=$(TOP_BUILD)/assembled.gds -r $(TOP_FLOW)/gds_assemble.py \
+	  2>&1 | tee $(TOP_BUILD)/logs/asap7/avezzano_dsc/eco/6_2_assemble.log
+	cp $(TOP_BUILD)/assembled.gds $(TOP_ECO_RESULTS)/6_final.gds
+	mv $(TOP_BUILD)/assembled.gds $@
 
 # =============================================================================
 # Floorplan check

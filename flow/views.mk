@@ -7,7 +7,8 @@ VIEWS_FLOW    := $(VIEWS_ROOT)/flow/views
 VIEWS_BUILD   := $(VIEWS_ROOT)/build/views
 VIEWS_CORNERS := ss tt ff
 
-FLOW_HOME ?= /opt/orfs/flow
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # =============================================================================
 # Inputs of each level
@@ -196,14 +197,22 @@ $(foreach level,dsc_channel avezzano_dsc, \
 # Each level's views are checked once written, and a missing one fails. The
 # hand-off SDC of each mode is then read back, and each check is also run on
 # broken inputs, where it must fail.
-.PHONY: views views-channel views-top views-readback views-bad
-views: views-channel views-top views-readback views-bad
+.PHONY: views views-channel views-top views-readback views-gds views-bad
+views: views-channel views-top views-readback views-gds views-bad
 
 views-channel: $(call VIEWS_FILES,dsc_channel)
 	$(VIEWS_FLOW)/check_views.sh $^
 
 views-top: $(call VIEWS_FILES,avezzano_dsc)
 	$(VIEWS_FLOW)/check_views.sh $^
+
+# The partition inside the top's GDS must be its own signed-off GDS: the same
+# cells, the same shapes in each and no XOR difference on any layer
+views-gds: $(VIEWS_BUILD)/avezzano_dsc/avezzano_dsc.gds $(VIEWS_BUILD)/dsc_channel/dsc_channel.gds
+	@mkdir -p $(VIEWS_BUILD)/gds
+	$(PYTHON_EXE) $(VIEWS_ROOT)/tests/gds_partition/check_gds_partition.py --cell dsc_channel \
+	  --top $(VIEWS_BUILD)/avezzano_dsc/avezzano_dsc.gds --partition $(VIEWS_BUILD)/dsc_channel/dsc_channel.gds \
+	  | tee $(VIEWS_BUILD)/gds/dsc_channel.txt
 
 views-readback: $(foreach level,dsc_channel avezzano_dsc,$(foreach mode,$(VIEWS_MODES),views-readback-$(level)-$(mode)))
 
@@ -213,8 +222,8 @@ views-readback: $(foreach level,dsc_channel avezzano_dsc,$(foreach mode,$(VIEWS_
 
 VIEWS_BAD := $(VIEWS_BUILD)/bad
 
-.PHONY: views-bad-check views-bad-readback
-views-bad: views-bad-check views-bad-readback
+.PHONY: views-bad-check views-bad-readback views-bad-gds
+views-bad: views-bad-check views-bad-readback views-bad-gds
 
 # A missing GDS, an empty LEF, an SS model under the FF name and a TT model
 # at 0.63 V must each give a miss
@@ -250,3 +259,21 @@ views-bad-readback: $(call VIEWS_FILES,avezzano_dsc) $(call VIEWS_FILES,dsc_chan
 	grep -H MISS $(VIEWS_BAD)/readback/*.txt
 	grep -q 'invalid command name "source"' $(VIEWS_BAD)/readback/sourced.txt
 	grep -q 'clock clk_south is missing' $(VIEWS_BAD)/readback/no_clk_south.txt
+
+# A top holding the partition with one standard cell's shapes doubled, and
+# one with a shape added in the partition cell, must each fail for that
+# reason. Exit code 1 is a difference, and 2 a missing file or cell.
+views-bad-gds: $(VIEWS_BUILD)/dsc_channel/dsc_channel.gds
+	rm -rf $(VIEWS_BAD)/gds && mkdir -p $(VIEWS_BAD)/gds
+	$(PYTHON_EXE) $(VIEWS_ROOT)/tests/gds_partition/make_bad_cases.py --cell dsc_channel \
+	  --partition $(VIEWS_BUILD)/dsc_channel/dsc_channel.gds --out $(VIEWS_BAD)/gds
+	for case in doubled added; do \
+	  status=0; \
+	  $(PYTHON_EXE) $(VIEWS_ROOT)/tests/gds_partition/check_gds_partition.py --cell dsc_channel \
+	    --top $(VIEWS_BAD)/gds/top_$$case.gds --partition $(VIEWS_BUILD)/dsc_channel/dsc_channel.gds \
+	    >$(VIEWS_BAD)/gds/$$case.txt || status=$$?; \
+	  cat $(VIEWS_BAD)/gds/$$case.txt; \
+	  test $$status -eq 1 || exit 1; \
+	done
+	grep -q '^SHAPES   AND2x2_ASAP7_75t_L' $(VIEWS_BAD)/gds/doubled.txt
+	grep -q '^XOR      20/0' $(VIEWS_BAD)/gds/added.txt
