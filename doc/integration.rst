@@ -361,9 +361,10 @@ the scan ports' timing.
 6.1 Files by mode
 -----------------
 
-The block is timed in two modes, each with its own constraint file in
-``constraints/``, which ``make views`` copies unchanged into the views. The
-table below gives them.
+The block is timed in two modes, each with its own constraint file. The
+hand-off files in the views are written from the final database as plain SDC
+(Avezzano-DSC Hand-off Views, section 7), from the committed files in
+``constraints/`` of the same names. The table below gives them.
 
 .. list-table::
    :header-rows: 1
@@ -390,16 +391,23 @@ Both files assume the environment below at the block's ports.
 - Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output, the
   forwarded clocks included, drives 10 fF. A weaker driver or a larger load
   on the chip needs the block timed again.
-- Port delays count from the mean clock arrival at the block's registers.
-  The files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so that
-  file must be present where they are read.
+- Port delays count from the clock arrival at one register of the block,
+  named by ``-reference_pin``, the one nearest the mean arrival of all the
+  block's registers at SS, TT and FF together (Avezzano-DSC Hand-off Views,
+  section 7).
 - Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets
   are derated by 5% early and late, and the PLL's delays by 10%, since its
   views give the same figures at every corner.
 - Every pin is held to a 320 ps transition.
-- The forwarded clocks are created only when the Tcl variable
-  ``clock_tree_built`` is 1, so a timing session must set it before reading
-  the file.
+- The hand-off files create the forwarded clocks, and read with the
+  hand-off netlist, SPEF and Liberty alone. The committed files create them
+  only when the Tcl variable ``clock_tree_built`` is 1 and source
+  ``/opt/signoff/sdc.tcl``, so they serve the block's own flow and sign-off.
+- The block has one SPEF for every corner, because the kit has one
+  extraction rule set. Its fast-corner timing, in sign-off as in the
+  hand-off files, therefore uses the slow corner's resistance and
+  capacitance, and the spread of the interconnect between corners is
+  covered only by the 5% net derate.
 
 ``constraints/avezzano_dsc.flow.sdc`` serves only the block's own repair
 and is not used at the chip level.

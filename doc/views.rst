@@ -29,10 +29,9 @@ Timing model, SS   ``LEVEL_ss.lib``        ``write_timing_model``               
 Timing model, TT   ``LEVEL_tt.lib``        ``write_timing_model``                TT, 0.70 V, 25 C
 Timing model, FF   ``LEVEL_ff.lib``        ``write_timing_model``                FF, 0.77 V, 0 C
 Netlist            ``LEVEL.v``             copy of the flow's ``6_final.v``      none
-Parasitics, slow   ``LEVEL_slow.spef``     OpenRCX on the final database         slow extraction, max RC
-Parasitics, fast   ``LEVEL_fast.spef``     OpenRCX on the final database         fast extraction, min RC
-Constraints        ``LEVEL.func.sdc``      copy of ``constraints/``              functional mode
-Constraints        ``LEVEL.shift.sdc``     copy of ``constraints/``              scan shift mode
+Parasitics         ``LEVEL.spef``          OpenRCX on the final database         every corner
+Constraints        ``LEVEL.func.sdc``      ``write_sdc`` on the final database   functional mode
+Constraints        ``LEVEL.shift.sdc``     ``write_sdc`` on the final database   scan shift mode
 =================  ======================  ====================================  =========================
 
 2 Sources
@@ -60,17 +59,24 @@ The GDS is copied byte for byte from ``6_final.gds``, the file that the
 sign-off DRC and LVS read. It is never streamed again, so the hand-off layout
 is exactly the one that was checked.
 
-The top's GDS is assembled by its own flow, which merges the partition's GDS
-into it. The kit has no layout of the SRAM ``fakeram7_128x64`` and the
-analog team none yet of the PLL ``dsc_pll``, so both are empty cells in the
-GDS and must be filled in by chip integration. Read with KLayout,
-the top's GDS from run top_route_08 holds the cell ``dsc_channel`` with
-192,522 shapes of its own and 10,549,373 with its children, placed eight
-times in orientation R0; the partition's own GDS of run channel_17 holds the
-same 192,522 shapes of its own and 5,661,277 with its children. Both GDS
-files were built in one ``make`` (run make_signoff_01), so the top holds the
-partition layout that was signed off. A partition that is routed again
-reaches the top's GDS only when the top is finished again.
+The partition's GDS is written by its own flow. The top's GDS is assembled
+from the ECO's DEF by ``flow/avezzano_dsc/gds_assemble.py``, in a stage of
+its own after the ECO, from the kit's cell GDS files and the partition's own
+GDS. Each cell keeps the first layout that a file gives it. The flow's stock
+merge adds every cell of a later file to the cell of the same name, and the
+partition's GDS holds again each standard cell and via that it uses, so
+with the stock merge every one of those cells held each of its shapes twice
+(186 cells in the top of run top_route_08). The duplicates lay exactly on
+each other, so DRC, LVS and XOR passed over them, but the layout was not the
+partition's as written.
+
+``make views`` compares the cell ``dsc_channel`` of the top's GDS with the
+partition's own GDS (``tests/gds_partition/check_gds_partition.py``). The
+two must hold the same cells under ``dsc_channel``, the same number of
+shapes on each layer of each of those cells, and no XOR difference on any
+layer of the flattened cell. The kit has no layout of the SRAM
+``fakeram7_128x64``, and the analog team none yet of the PLL ``dsc_pll``, so
+both are empty cells in the GDS and must be filled in by chip integration.
 
 4 Abstracts
 ===========
@@ -90,16 +96,16 @@ libraries of its corner are loaded: the kit's cells, and the macros' views of
 the same corner. With several corners loaded, the fast model would take the
 slow corner's clock-to-output and hide hold misses at the next level. The
 kit's libraries are read first, so the model takes their units and nominal
-conditions. The table below gives the library of each corner and the
-extraction that it reads.
+conditions. Every model reads the one SPEF of section 6. The table below
+gives the library of each corner.
 
-======  ======================  ===========  ===========  ==========
-Corner  Library                 Voltage      Temperature  Extraction
-======  ======================  ===========  ===========  ==========
-SS      ``LEVEL_ss``            0.63 V       100 C        slow
-TT      ``LEVEL_tt``            0.70 V       25 C         slow
-FF      ``LEVEL_ff``            0.77 V       0 C          fast
-======  ======================  ===========  ===========  ==========
+======  ======================  ===========  ===========
+Corner  Library                 Voltage      Temperature
+======  ======================  ===========  ===========
+SS      ``LEVEL_ss``            0.63 V       100 C
+TT      ``LEVEL_tt``            0.70 V       25 C
+FF      ``LEVEL_ff``            0.77 V       0 C
+======  ======================  ===========  ===========
 
 The partition's models read the SRAM's only view at every corner, so their
 paths through the SRAM are estimates. The top's models read the partition's
@@ -156,21 +162,46 @@ timing, as ``write_timing_model`` writes them.
 ============
 
 The ASAP7 kit has one extraction rule set (``rcx_patterns.rules``, with one
-density model), and sign-off extracts both its slow corner (max RC) and its
-fast corner (min RC) with it. The slow and the fast SPEF of a level are
-therefore the same extraction, written twice so that each corner has its own
-file. The extraction reads the via resistances that the flow stored in the
-database and is the one that the flow and sign-off make of the same
-database. The SPEF uses ``/`` as its hierarchy divider.
+density model), so one SPEF serves every corner. The extraction reads the
+via resistances that the flow stored in the database and is the one that
+the flow and sign-off make of the same database. The SPEF uses ``/`` as its
+hierarchy divider.
+
+Note that the fast corner is timed with the same resistance and capacitance
+as the slow one, in this block's sign-off as in the hand-off files. The
+spread of the interconnect between a max-RC and a min-RC extraction is
+therefore not modeled, beyond the 5% derate on every net. Hold at FF on
+paths whose delay is mostly wire, and setup at SS on the same paths, are the
+figures that such a spread would move. A chip team that has corner rule sets
+for this process must extract the block again with them.
 
 7 Netlists and constraints
 ==========================
 
 The netlist is the flow's ``6_final.v``, written from the final database
-without physical-only cells (fill, decap and taps). The constraints are the
-committed functional and shift mode files of the level, copied unchanged.
-They source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so that file
-must be present where they are read.
+without physical-only cells (fill, decap and taps).
+
+The committed constraint files of each level (``constraints/``) are not
+handed over as they are. They source a script of the sign-off installation
+that places each port budget against the registers' mean clock arrival, and
+the top creates ``clk_south`` and ``clk_north`` only when the Tcl variable
+``clock_tree_built`` is set. ``flow/views/handoff_sdc.tcl`` therefore reads
+each mode's file on the final database with the tree built, its parasitics
+and the libraries of SS, TT and FF, as sign-off reads it, and writes the
+result with ``write_sdc``. ``flow/views/sdc_plain.tcl`` then makes each
+macro derate name its cell in any library (``*/dsc_pll``,
+``*/fakeram7_128x64``), drops the repeats of those lines, and states the
+units (ps and fF). Each file holds standard SDC commands alone: every clock
+and generated clock, case analysis, port delay with its reference pin,
+exception, derate, uncertainty, driving cell, load and transition limit of
+the mode.
+
+A port delay counts from the clock arrival at one reference register, the
+one nearest the registers' mean arrival. Sign-off chooses that register in
+each corner's session, and the hand-off file names the one nearest the mean
+at all three corners at once. Port paths can therefore differ from sign-off
+by the spread of that register's arrival about the mean, at most 0.7 ps in
+the release runs (section 9).
 
 8 Rebuild and checks
 ====================
@@ -181,26 +212,66 @@ sessions' logs are kept under the same folder. The flows' results are read by
 the hashes alone and are never make prerequisites, so ``make views`` never
 starts a flow stage. A missing final result stops it with an error.
 
-Once a level's views are written, ``flow/views/check_views.sh`` checks that
-each exists and is not empty, and that each timing model names its own
-corner's library and nominal voltage. It prints a PASS or MISS line for each
-view and fails on any miss.
+``make views`` runs the checks below once the views are written, and each
+check also on broken inputs, on which it must fail. The table below gives
+them.
+
+========================  ==============================================  ==============================================
+Check                     Passes when                                     Broken inputs that must fail
+========================  ==============================================  ==============================================
+``views-channel``,        each view exists and is not empty, and each     a missing GDS, an empty LEF, an SS model
+``views-top``             model names its corner's library and voltage    under the FF name, a TT model at 0.63 V
+``views-readback``        each SDC holds SDC commands alone, reads with   the top's functional SDC with a sourced
+                          no warning, creates every clock of the mode,    script, and the same file without
+                          and gives sign-off's worst setup and hold of    ``clk_south``
+                          the same run within 1 ps at SS, TT and FF
+``views-gds``             the partition inside the top's GDS equals the   a standard cell's shapes doubled, and one
+                          partition's own GDS                             shape added in ``dsc_channel``
+========================  ==============================================  ==============================================
+
+The read-back (``flow/views/sdc_readback.py``) uses a plain OpenSTA session
+for each corner, which reads the kit's libraries of the corner, the macro
+views that a chip team would read (the partition's hand-off models and the
+PLL's views at the top), the hand-off netlist, SPEF and SDC, and nothing
+else. Its results go to ``build/views/readback/``, with the worst setup slack
+of each path group at SS.
 
 9 Runs
 ======
 
 The views were written by ``make views``, the last step of ``make -j2
-signoff`` in run make_signoff_02, from the databases of runs top_route_08
-and channel_17, which run make_signoff_01 built in the same checkout. Every
-check of ``flow/views/check_views.sh`` passed on both levels. When the
-check was written, on a folder with a missing GDS, an empty LEF, an SS model
-under the FF name and a TT model at 0.63 V, it printed a MISS line for each
-and failed; ``make views`` does not run that bad case, and it was not run
-again on these views. Each GDS compares equal byte for byte to the file that
-sign-off reads, and each SPEF is the flow's own extraction of the same
-database, equal to it but for the date in its header (``cmp`` and ``diff``
-on the files of run make_signoff_02). The table below gives the abstracts
-of those runs.
+signoff`` in run make_signoff_03 at commit 87d9f35, from the databases of
+runs top_route_08 and channel_17 and the top's GDS assembled again in that
+run. Every check of section 8 passed on both levels, and each of its broken
+inputs failed for the reason that it was built for.
+
+The partition inside the top's GDS compared equal to the partition's own
+GDS: 190 cells and 32 layers, with no difference in any shape count and no
+XOR difference (30 s). Before, the top's GDS of release 1.0 failed the same
+check on 186 cells, 179 standard cells and 7 vias, each with every shape
+twice. The same assembly made from the same files before the run, whose
+cells hold the same shapes and instances on every layer as the run's, showed
+no XOR difference against the top's GDS of release 1.0 on any of its 43
+layers, so only the duplicates went. The
+top's GDS is 65.1 MB, against 66.5 MB before.
+
+The table below gives the read-back of each hand-off SDC against sign-off's
+figures of the same run (``build/views/readback/``). Every other difference
+is below 0.1 ps. The top's setup differences come from the port path
+``scan_in[35]`` to ``u_apb_slave.state[3]``, whose reference register is
+not the one that sign-off chose at that corner (section 7).
+
+================  =====  ======================  ======================
+Level             Mode   Setup, SS / TT / FF     Hold, SS / TT / FF
+                         (ps from sign-off)      (ps from sign-off)
+================  =====  ======================  ======================
+``dsc_channel``   func   0.00 / -0.02 / -0.00    0.00 / 0.00 / 0.00
+``dsc_channel``   shift  +0.08 / +0.02 / +0.00   0.00 / 0.00 / 0.00
+``avezzano_dsc``  func   +0.51 / +0.69 / -0.57   0.00 / 0.00 / 0.00
+``avezzano_dsc``  shift  +0.51 / -0.69 / +0.57   -0.01 / +0.04 / -0.01
+================  =====  ======================  ======================
+
+The table below gives the abstracts of those runs.
 
 ================  ===================  ==============================
 Level             Abstract (um)        Database
@@ -210,4 +281,5 @@ Level             Abstract (um)        Database
 ================  ===================  ==============================
 
 The top was built on the partition of the same run, so the two levels'
-views agree. No chip-level flow has read the views yet.
+views agree. No chip-level flow other than the read-back has read the
+views.

@@ -55,3 +55,4 @@ make_signoff_02,2026-12-21,7c77fea,both,make signoff,83.6,,5.8,,0,,,"make -j2 si
 signoff_top_08,2026-12-21,7c77fea,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --record on top_route_08 in make_signoff_02: SIGNOFF PASS, 29 passed in 46 minutes; 0 pins over the slew limit (worst u_pll/div[11] 308.1 ps); hold +34.7 func SS, +8.7 func FF, +25.7 shift SS, +5.8 shift FF; IR 0.71% VDD, 0.63% VSS; 136.9 mW; DRC none beyond a stock block's"
 flat_05,2026-12-21,7c77fea,flat,flat timing,21.5,,5.8,,,,,"make flat-timing in make_signoff_02 on top_route_08 and channel_17: 0 misses at SS and FF in func and shift; offsets -2.6 to +4.0 ps SS, -6.7 to -1.7 ps FF; clk_south -0.1/-3.1, clk_north -13.4/-10.5 ps; 0 untimed of 17,820 registers; the same target in a folder of its own beforehand gave the same report"
 release_top_01,2026-12-21,daced4c,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --release on top_route_08 with signoff/pending empty: SIGNOFF PASS, 30 passed with the record check (20 of 20 figures within 2% of runs/signoff.csv) and the partition's release verdict, 70 minutes at -j 6; Release 1.0"
+make_signoff_03,2026-12-22,87d9f35,both,make signoff,83.6,,5.8,,0,,,"make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=make_signoff_03 on a clean clone with the stages of make_signoff_01, 22:57 to 00:10: no stage redone, top GDS assembled again (186 doubled cells gone); SIGNOFF PASS dsc_channel (28 passed) and avezzano_dsc (29 passed), runs/signoff.csv unchanged; every own check and bad case passed; views written, hand-off SDC read back within 0.7 ps of sign-off; exit 0; Release 1.0.1"
