@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# eco.mk  Patched source copy and function checks of the ECO
+# -----------------------------------------------------------------------------
+
+ECO_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_PATCH  := $(ECO_ROOT)/eco/out_sat_valid.patch
+ECO_BUILD  := $(ECO_ROOT)/build/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_STAMP  := $(ECO_SOURCE)/.patched
+
+MUTANT_JOBS ?= 6
+
+# Tracked files that the patch touches, and what the benches and the
+# function checks read beside them. The design check needs the flow
+# configurations that the design files name, though nothing runs them.
+ECO_FILES := $(shell git -C $(ECO_ROOT) ls-files rtl tb model tests designs signoff constraints views \
+                       doc/interface.rst doc/specification.rst \
+                       flow/dsc_channel/config.mk flow/avezzano_dsc/config.mk)
+ECO_FILES := $(foreach file,$(ECO_FILES),$(if $(wildcard $(ECO_ROOT)/$(file)),$(file)))
+
+# =============================================================================
+# Patched copy
+# =============================================================================
+
+# The copy is redone when the patch or a copied file changes its content,
+# or when a file joins or leaves the list, and not when dates alone change
+$(ECO_BUILD)/source.hash: $(ECO_PATCH) $(ECO_FILES:%=$(ECO_ROOT)/%) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_FILES) >$(ECO_BUILD)/source.list
+	@{ cat $(ECO_BUILD)/source.list; cd $(ECO_ROOT) && cat $(ECO_FILES) $(ECO_PATCH); } | sha256sum | cut -c1-16 >$@.new \
+	  && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# Fuzz 0 so that a hunk applies only where its context is unchanged
+$(ECO_STAMP): $(ECO_BUILD)/source.hash
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar -C $(ECO_ROOT) -cf - -T $(ECO_BUILD)/source.list | tar -C $(ECO_SOURCE) -xf -
+	patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch <$(ECO_PATCH)
+	touch $@
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# Vectors and function checks on the copy
+# =============================================================================
+
+.PHONY: eco-source eco-vectors eco-function
+eco-source: $(ECO_STAMP)
+
+eco-vectors: $(ECO_STAMP)
+	$(MAKE) -C $(ECO_SOURCE) -f tests/vectors.mk vectors
+
+# Both levels run whatever the other gives, and the target fails if either does
+eco-function: eco-vectors
+	status=0; \
+	cd $(ECO_SOURCE) || exit 1; \
+	signoff run signoff/avezzano_dsc.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) \
+	  --out $(ECO_BUILD)/signoff/function_top || status=1; \
+	signoff run signoff/dsc_channel.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) \
+	  --out $(ECO_BUILD)/signoff/function_channel || status=1; \
+	exit $$status
+
+# =============================================================================
+# Synthesis of the patched partition
+# =============================================================================
+
+# The ECO's equivalence check compares the changed layout with the patched
+# RTL synthesized in the partition's own flow settings
+ECO_CHANNEL_BUILD := $(ECO_BUILD)/dsc_channel
+ECO_CHANNEL_SYNTH := $(ECO_CHANNEL_BUILD)/results/asap7/dsc_channel/base/1_2_yosys.v
+ECO_CHANNEL_ORFS   = $(CHANNEL_ORFS) WORK_HOME=$(ECO_CHANNEL_BUILD) DSC_CHANNEL_RTL_DIR=$(ECO_SOURCE)/rtl
+
+$(ECO_BUILD)/synth.hash: $(ECO_BUILD)/source.hash $(CHANNEL_SYNTH_INPUTS) FORCE
+	@{ cat $(filter-out FORCE,$^); echo "$(ECO_CHANNEL_ORFS)"; } | sha256sum | cut -c1-16 >$@.new \
+	  && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(ECO_CHANNEL_SYNTH): $(ECO_BUILD)/synth.hash | $(ECO_STAMP)
+	$(ECO_CHANNEL_ORFS) clean_synth
+	$(ECO_CHANNEL_ORFS) synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_CHANNEL_SYNTH)
