@@ -81,3 +81,31 @@ $(ECO_CHANNEL_SYNTH): $(ECO_BUILD)/synth.hash | $(ECO_STAMP)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_CHANNEL_SYNTH)
+
+# =============================================================================
+# Layout ECO of the partition
+# =============================================================================
+
+# The script edits release 1.0's routed partition, whose stages and hashes
+# stay as they are, and writes the flow variant eco beside the patched
+# synthesis. The flow's final report and GDS merge then run on the result.
+ECO_CHANNEL_RESULTS := $(ECO_CHANNEL_BUILD)/results/asap7/dsc_channel/eco
+ECO_CHANNEL_FINAL   := $(ECO_CHANNEL_BUILD)/final.gds
+
+$(ECO_BUILD)/layout.hash: $(CHANNEL_BUILD)/final.hash $(ECO_ROOT)/eco/dsc_channel_eco.tcl FORCE
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^); echo "$(ECO_CHANNEL_ORFS)"; } | sha256sum | cut -c1-16 >$@.new \
+	  && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(ECO_CHANNEL_FINAL): $(ECO_BUILD)/layout.hash | $(CHANNEL_FINAL)
+	rm -rf $(ECO_CHANNEL_RESULTS)
+	mkdir -p $(ECO_CHANNEL_RESULTS)
+	cp $(CHANNEL_RESULTS)/6_final.odb $(ECO_CHANNEL_RESULTS)/6_0_start.odb
+	cp $(CHANNEL_RESULTS)/6_final.sdc $(ECO_CHANNEL_RESULTS)/6_0_start.sdc
+	$(ECO_CHANNEL_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_ROOT)/eco/dsc_channel_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT=6_0_start.odb
+	$(ECO_CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_CHANNEL_RESULTS)/6_final.gds $@
+
+.PHONY: channel-eco
+channel-eco: $(ECO_CHANNEL_FINAL)

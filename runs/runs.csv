@@ -56,3 +56,4 @@ signoff_top_08,2026-12-21,7c77fea,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signof
 flat_05,2026-12-21,7c77fea,flat,flat timing,21.5,,5.8,,,,,"make flat-timing in make_signoff_02 on top_route_08 and channel_17: 0 misses at SS and FF in func and shift; offsets -2.6 to +4.0 ps SS, -6.7 to -1.7 ps FF; clk_south -0.1/-3.1, clk_north -13.4/-10.5 ps; 0 untimed of 17,820 registers; the same target in a folder of its own beforehand gave the same report"
 release_top_01,2026-12-21,daced4c,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --release on top_route_08 with signoff/pending empty: SIGNOFF PASS, 30 passed with the record check (20 of 20 figures within 2% of runs/signoff.csv) and the partition's release verdict, 70 minutes at -j 6; Release 1.0"
 make_signoff_03,2026-12-22,87d9f35,both,make signoff,83.6,,5.8,,0,,,"make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=make_signoff_03 on a clean clone with the stages of make_signoff_01, 22:57 to 00:10: no stage redone, top GDS assembled again (186 doubled cells gone); SIGNOFF PASS dsc_channel (28 passed) and avezzano_dsc (29 passed), runs/signoff.csv unchanged; every own check and bad case passed; views written, hand-off SDC read back within 0.7 ps of sign-off; exit 0; Release 1.0.1"
+eco_function_01,2026-12-22,0d177e6,both,function,,,,,,,,"make eco-function on the ECO-1 patched copy (build/eco/source): bench 16 of 16 top and 14 of 14 partition, coverage 100% lines and branches, mutants passed at both levels (PARTIAL by --only; lock N/A in the copy, which has no locked files beside it); in scratch copies of the same patch beforehand, hand-made mutants (qualifier dropped, previous or next sample's valid) each failed out_sat_valid on the top bench and out_sat_edges on the partition bench"
