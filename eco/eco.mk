@@ -109,3 +109,77 @@ $(ECO_CHANNEL_FINAL): $(ECO_BUILD)/layout.hash | $(CHANNEL_FINAL)
 
 .PHONY: channel-eco
 channel-eco: $(ECO_CHANNEL_FINAL)
+
+# =============================================================================
+# Sign-off of the partition's ECO
+# =============================================================================
+
+# The ECO's design file is the patched copy's, with its sources, bench,
+# vectors, model and specification taken from the copy
+ECO_DESIGN := $(ECO_BUILD)/design/dsc_channel.json
+
+$(ECO_BUILD)/design/%.json: $(ECO_STAMP)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; \
+	  copy = "build/eco/source/"; \
+	  design = json.load(open(sys.argv[1])); \
+	  moved = lambda path: copy + path if path.split("/")[0] in ("rtl", "tb", "model", "doc", "build") else path; \
+	  design["files"] = [moved(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]; \
+	  design["spec"] = moved(design["spec"]); \
+	  design["model"] = moved(design["model"]); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	  $(ECO_SOURCE)/designs/$*.json $@
+
+.PHONY: signoff-channel-eco
+signoff-channel-eco: eco-vectors $(ECO_DESIGN) $(ECO_CHANNEL_SYNTH) $(ECO_CHANNEL_FINAL)
+	mkdir -p build/signoff
+	rm -f build/signoff/dsc_channel_eco.verdict
+	signoff run signoff/dsc_channel_eco.toml $(SIGNOFF_ARGS) && echo PASS >build/signoff/dsc_channel_eco.verdict \
+	  || echo FAIL >build/signoff/dsc_channel_eco.verdict
+
+# =============================================================================
+# Top with the partition's ECO
+# =============================================================================
+
+# The top keeps release 1.0's netlist and layout. It takes the changed
+# partition's timing views, written as the top's flow writes them, and its
+# GDS is assembled again around the changed partition.
+ECO_TOP_BUILD   := $(ECO_BUILD)/avezzano_dsc
+ECO_TOP_VIEWS   := $(ECO_TOP_BUILD)/channel_views
+ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results
+ECO_TOP_VIEWS_ORFS = $(TOP_VIEW_ORFS) WORK_HOME=$(ECO_TOP_BUILD)/work CHANNEL_VIEWS=$(ECO_TOP_VIEWS) \
+                       CHANNEL_VIEW_DB=$(ECO_CHANNEL_RESULTS)/6_final.odb \
+                       CHANNEL_VIEW_SPEF=$(ECO_CHANNEL_RESULTS)/6_final.spef
+
+$(ECO_TOP_VIEWS)/dsc_channel.lef: $(ECO_CHANNEL_FINAL) $(TOP_VIEW_SCRIPTS)
+	@mkdir -p $(@D)
+	$(ECO_TOP_VIEWS_ORFS) run CHANNEL_CORNER=ss RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ss
+	$(ECO_TOP_VIEWS_ORFS) run CHANNEL_CORNER=tt RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_tt
+	$(ECO_TOP_VIEWS_ORFS) run CHANNEL_CORNER=ff RUN_SCRIPT=$(TOP_FLOW)/channel_views.tcl RUN_LOG_NAME_STEM=views_ff
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_CHANNEL_FINAL) $(TOP_GDS) $(TOP_FLOW)/gds_assemble.py
+	@mkdir -p $(@D)
+	cp $(addprefix $(TOP_ECO_RESULTS)/6_final,.odb .def .v .spef .sdc) $(@D)
+	gds_files=$$($(TOP_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(ECO_CHANNEL_RESULTS)/6_final.gds \
+	  print-GDSOAS_FILES | cut -d: -f2-); \
+	allow_empty=$$($(TOP_ORFS) FLOW_VARIANT=eco print-GDS_ALLOW_EMPTY | cut -d: -f2- | tr -d ' '); \
+	klayout -zz -rd tech_file=$(TOP_BUILD)/objects/asap7/avezzano_dsc/eco/klayout.lyt -rd layer_map= \
+	  -rd in_def=$(@D)/6_final.def -rd design_name=avezzano_dsc \
+	  -rd in_files="$$gds_files" -rd allow_empty="$$allow_empty" \
+	  -rd out_file=$@ -r $(TOP_FLOW)/gds_assemble.py 2>&1 | tee $(@D)/6_2_assemble.log
+
+.PHONY: top-eco-variant signoff-top-eco flat-timing-eco
+top-eco-variant: $(ECO_TOP_VIEWS)/dsc_channel.lef $(ECO_TOP_RESULTS)/6_final.gds
+
+signoff-top-eco: eco-vectors $(ECO_BUILD)/design/avezzano_dsc.json top-eco-variant
+	mkdir -p build/signoff
+	rm -f build/signoff/avezzano_dsc_eco.verdict
+	signoff run signoff/avezzano_dsc_eco.toml $(SIGNOFF_ARGS) && echo PASS >build/signoff/avezzano_dsc_eco.verdict \
+	  || echo FAIL >build/signoff/avezzano_dsc_eco.verdict
+
+# Both levels' netlists and parasitics in one timer, with the changed partition
+flat-timing-eco: $(ECO_CHANNEL_FINAL)
+	$(MAKE) flat-timing FLAT_TIMING_OUT=$(ECO_BUILD)/flat_timing \
+	  FLAT_TIMING_CHANNEL_RESULTS=$(ECO_CHANNEL_RESULTS) FLAT_TIMING_RUN='$(SIGNOFF_RUN)-eco'
