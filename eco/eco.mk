@@ -180,6 +180,8 @@ signoff-top-eco: eco-vectors $(ECO_BUILD)/design/avezzano_dsc.json top-eco-varia
 	  || echo FAIL >build/signoff/avezzano_dsc_eco.verdict
 
 # Both levels' netlists and parasitics in one timer, with the changed partition
+FLAT_TIMING_ECO_RUN ?= $(SIGNOFF_RUN)-eco
+
 flat-timing-eco: $(ECO_CHANNEL_FINAL)
 	$(MAKE) flat-timing FLAT_TIMING_OUT=$(ECO_BUILD)/flat_timing \
-	  FLAT_TIMING_CHANNEL_RESULTS=$(ECO_CHANNEL_RESULTS) FLAT_TIMING_RUN='$(SIGNOFF_RUN)-eco'
+	  FLAT_TIMING_CHANNEL_RESULTS=$(ECO_CHANNEL_RESULTS) FLAT_TIMING_RUN='$(FLAT_TIMING_ECO_RUN)'
