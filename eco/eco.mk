@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.mk  Patched source copy and function checks of the ECO
+# eco.mk  ECO-1 of the partition and the top
 # -----------------------------------------------------------------------------
 
 ECO_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -7,8 +7,6 @@ ECO_PATCH  := $(ECO_ROOT)/eco/out_sat_valid.patch
 ECO_BUILD  := $(ECO_ROOT)/build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_STAMP  := $(ECO_SOURCE)/.patched
-
-MUTANT_JOBS ?= 6
 
 # Tracked files that the patch touches, and what the benches and the
 # function checks read beside them. The design check needs the flow
@@ -42,24 +40,22 @@ $(ECO_STAMP): $(ECO_BUILD)/source.hash
 FORCE:
 
 # =============================================================================
-# Vectors and function checks on the copy
+# Vectors of the patched copy
 # =============================================================================
 
-.PHONY: eco-source eco-vectors eco-function
+# The patched benches read their vectors from build/eco/vectors, so that the
+# ECO's sign-off runs from the project's root beside release 1.0's vectors
+ECO_VECTORS := $(ECO_BUILD)/vectors
+
+.PHONY: eco-source eco-vectors
 eco-source: $(ECO_STAMP)
 
-eco-vectors: $(ECO_STAMP)
-	$(MAKE) -C $(ECO_SOURCE) -f tests/vectors.mk vectors
+eco-vectors: $(ECO_VECTORS)/.done
 
-# Both levels run whatever the other gives, and the target fails if either does
-eco-function: eco-vectors
-	status=0; \
-	cd $(ECO_SOURCE) || exit 1; \
-	signoff run signoff/avezzano_dsc.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) \
-	  --out $(ECO_BUILD)/signoff/function_top || status=1; \
-	signoff run signoff/dsc_channel.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_JOBS) \
-	  --out $(ECO_BUILD)/signoff/function_channel || status=1; \
-	exit $$status
+$(ECO_VECTORS)/.done: $(ECO_STAMP)
+	rm -rf $(ECO_VECTORS)
+	python3 $(ECO_SOURCE)/tests/gen_vectors.py --out $(ECO_VECTORS) --jobs 4
+	touch $@
 
 # =============================================================================
 # Synthesis of the patched partition
@@ -123,10 +119,10 @@ $(ECO_BUILD)/design/%.json: $(ECO_STAMP)
 	python3 -c 'import json, sys; \
 	  copy = "build/eco/source/"; \
 	  design = json.load(open(sys.argv[1])); \
-	  moved = lambda path: copy + path if path.split("/")[0] in ("rtl", "tb", "model", "doc", "build") else path; \
+	  moved = lambda path: copy + path if path.split("/")[0] in ("rtl", "tb", "model", "doc") else path; \
 	  design["files"] = [moved(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
-	  design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]; \
+	  design["bench"]["data"] = ["build/eco/vectors"]; \
 	  design["spec"] = moved(design["spec"]); \
 	  design["model"] = moved(design["model"]); \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
@@ -161,7 +157,7 @@ $(ECO_TOP_VIEWS)/dsc_channel.lef: $(ECO_CHANNEL_FINAL) $(TOP_VIEW_SCRIPTS)
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_CHANNEL_FINAL) $(TOP_GDS) $(TOP_FLOW)/gds_assemble.py
 	@mkdir -p $(@D)
-	cp $(addprefix $(TOP_ECO_RESULTS)/6_final,.odb .def .v .spef .sdc) $(@D)
+	cp $(addprefix $(TOP_ECO_RESULTS)/6_final,.odb .def .v .spef) $(@D)
 	gds_files=$$($(TOP_ORFS) FLOW_VARIANT=eco ADDITIONAL_GDS=$(ECO_CHANNEL_RESULTS)/6_final.gds \
 	  print-GDSOAS_FILES | cut -d: -f2-); \
 	allow_empty=$$($(TOP_ORFS) FLOW_VARIANT=eco print-GDS_ALLOW_EMPTY | cut -d: -f2- | tr -d ' '); \

@@ -109,8 +109,34 @@ index adbd2a4..bf1b8f0 100644
  timescale = "1ns/1ps"
  
  [[coverage.exclude]]
+diff --git a/tb/avezzano_dsc_tb.sv b/tb/avezzano_dsc_tb.sv
+index a0385ac..e4eab50 100644
+--- a/tb/avezzano_dsc_tb.sv
++++ b/tb/avezzano_dsc_tb.sv
+@@ -135,7 +135,7 @@ module avezzano_dsc_tb;
+     if (!$value$plusargs("test=%s", test_name)) begin
+       fail("no +test=NAME given");
+     end
+-    directory = {"build/vectors/", test_name, "/"};
++    directory = {"build/eco/vectors/", test_name, "/"};
+     for (int index = 0; index < INFO_WORDS; index++) begin
+       info[index] = '0;
+     end
+diff --git a/tb/dsc_channel_tb.sv b/tb/dsc_channel_tb.sv
+index ff17156..3c1ef13 100644
+--- a/tb/dsc_channel_tb.sv
++++ b/tb/dsc_channel_tb.sv
+@@ -80,7 +80,7 @@ module dsc_channel_tb;
+     if (!$value$plusargs("test=%s", test_name)) begin
+       fail("no +test=NAME given");
+     end
+-    directory = {"build/vectors/", test_name, "/"};
++    directory = {"build/eco/vectors/", test_name, "/"};
+     for (int index = 0; index < INFO_WORDS; index++) begin
+       info[index] = '0;
+     end
 diff --git a/tests/gen_vectors.py b/tests/gen_vectors.py
-index 8c897e8..c1db4b4 100755
+index 8c897e8..c1db4b4 100644
 --- a/tests/gen_vectors.py
 +++ b/tests/gen_vectors.py
 @@ -188,6 +188,7 @@ class Source:
