@@ -181,3 +181,9 @@ FLAT_TIMING_ECO_RUN ?= $(SIGNOFF_RUN)-eco
 flat-timing-eco: $(ECO_CHANNEL_FINAL)
 	$(MAKE) flat-timing FLAT_TIMING_OUT=$(ECO_BUILD)/flat_timing \
 	  FLAT_TIMING_CHANNEL_RESULTS=$(ECO_CHANNEL_RESULTS) FLAT_TIMING_RUN='$(FLAT_TIMING_ECO_RUN)'
+
+# The changed partition inside the top's GDS must equal its own GDS
+.PHONY: eco-gds-check
+eco-gds-check: $(ECO_TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(ECO_ROOT)/tests/gds_partition/check_gds_partition.py --cell dsc_channel \
+	  --top $< --partition $(ECO_CHANNEL_RESULTS)/6_final.gds | tee $(ECO_BUILD)/gds_check.txt
