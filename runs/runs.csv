@@ -57,3 +57,7 @@ flat_05,2026-12-21,7c77fea,flat,flat timing,21.5,,5.8,,,,,"make flat-timing in m
 release_top_01,2026-12-21,daced4c,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --release on top_route_08 with signoff/pending empty: SIGNOFF PASS, 30 passed with the record check (20 of 20 figures within 2% of runs/signoff.csv) and the partition's release verdict, 70 minutes at -j 6; Release 1.0"
 make_signoff_03,2026-12-22,87d9f35,both,make signoff,83.6,,5.8,,0,,,"make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=make_signoff_03 on a clean clone with the stages of make_signoff_01, 22:57 to 00:10: no stage redone, top GDS assembled again (186 doubled cells gone); SIGNOFF PASS dsc_channel (28 passed) and avezzano_dsc (29 passed), runs/signoff.csv unchanged; every own check and bad case passed; views written, hand-off SDC read back within 0.7 ps of sign-off; exit 0; Release 1.0.1"
 eco_function_01,2026-12-22,0d177e6,both,function,,,,,,,,"make eco-function on the ECO-1 patched copy (build/eco/source): bench 16 of 16 top and 14 of 14 partition, coverage 100% lines and branches, mutants passed at both levels (PARTIAL by --only; lock N/A in the copy, which has no locked files beside it); in scratch copies of the same patch beforehand, hand-made mutants (qualifier dropped, previous or next sample's valid) each failed out_sat_valid on the top bench and out_sat_edges on the partition bench"
+channel_eco_01,2026-12-22,f678cc6,partition,ECO,,,,,0,2869.6,22090,"make channel-eco: eco/dsc_channel_eco.tcl on release 1.0's routed partition (channel_17) adds one OA21x2 gating OUT_SAT's next state with the valid sample, found by query; 0 moved or removed, 3 fill cells changed; 48 nets rerouted (4 edited, 44 by the router, as on the unedited database); DRT 72 to 0 violations in 21 minutes; 24 minutes in all"
+signoff_channel_eco_01,2026-12-22,ca93453,partition,sign-off,16.0,,8.5,,0,2869.6,22090,"signoff run signoff/dsc_channel_eco.toml: SIGNOFF FAIL, 25 passed; bench, gatesim, coverage and mutants failed because the benches read release 1.0's vectors without the new runs; frozen and goals passed; no record row yet"
+signoff_channel_eco_02,2026-12-22,673780a,partition,sign-off,16.0,,8.5,,0,2869.6,22090,"signoff run --record on channel_eco_01 with the patched benches reading build/eco/vectors: SIGNOFF PASS dsc_channel-eco, 29 passed; frozen pins, pin order, outline, placement and clock tree unchanged; goals met: setup +0.10 ps, hold +0.01 ps, drop +0.0002 points from release 1.0; mutants 29 of 30"
+flat_eco_01,2026-12-22,3892e51,flat,flat timing,21.6,,5.8,,,,,"make flat-timing-eco on top_route_08 with channel_eco_01 in all eight placements: 0 misses at SS and FF in func and shift; offsets -2.6 to +4.1 ps SS, -6.7 to -1.7 ps FF; clk_north -13.3 ps SS"

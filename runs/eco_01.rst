@@ -1,0 +1,92 @@
+.. -----------------------------------------------------------------------------
+.. eco_01.rst  ECO-1 on release 1.0's partition and top
+.. -----------------------------------------------------------------------------
+
+=====================================================
+eco_01: ECO-1, OUT_SAT set by valid samples only
+=====================================================
+
+ECO-1 qualifies the channel's clamp flag with the valid bit of the same
+sample, so that only a valid sample sets ``STATUS.OUT_SAT``. The RTL, model,
+vector generator, benches and interface text change in
+``eco/out_sat_valid.patch``, which make applies to a copy under
+``build/eco/source``. Release 1.0's files and stage hashes stay as they are.
+The runs below were made in the checkout of run make_signoff_03, on its
+databases: channel_eco_01 at commit f678cc6, flat_eco_01 at 3892e51,
+signoff_channel_eco_02 at 673780a and signoff_top_eco_02 at c944305.
+
+Layout ECO of the partition
+===========================
+
+``make channel-eco`` (run channel_eco_01) runs ``eco/dsc_channel_eco.tcl`` on
+release 1.0's routed partition. The script finds by query the register
+``u_regs.out_sat``, the subtractor's ``valid`` register and the six nets
+where the four phases' clip terms join OUT_SAT's private logic, then adds one
+OA21 cell that gates OUT_SAT's next state with the valid sample (reset
+included) unless the bit holds its value. The new cell alone is legalized,
+0.41 um from the register's D pin, and the changed nets are routed
+incrementally. The script's own lines:
+
+.. code-block:: text
+
+   [INFO FLW-0902] OUT_SAT u_regs.out_sat$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L), D on _03785_
+   [INFO FLW-0904] D cone of OUT_SAT: 183 cells, 19 of them private
+   [INFO FLW-0913] eco_out_sat_valid (OA21x2_ASAP7_75t_R): A1 _15314_, A2 _03811_, B _03785_, Y eco_out_sat_next to u_regs.out_sat$_SDFF_PN0_/D
+   [INFO DRT-0199]   Number of violations = 72.   (then 67, 67, 3, 3, 0)
+   Took 1254 seconds: detailed_route ...
+   [INFO FLW-0920] Cells added 1, removed 0, resized 0, moved 0; fill cells changed 3; nets rerouted 48; 1285 s
+
+Four of the 48 rerouted nets are the edited ones. The router rewired the
+other 44, among them the roots of the clock tree, of its own accord: it does
+the same on the unedited database (51 nets in 28 minutes), so detailed
+routing takes as long as on the whole block. No DRT-1231 occurred, so the
+script's retry for it did not run. Three fill cells in the new cell's row
+changed, and the frozen check counts no placed cell as moved or removed.
+
+Sign-off
+========
+
+The first sign-off of the partition's ECO (signoff_channel_eco_01) failed
+bench, gatesim, coverage and mutants: the benches read release 1.0's
+vectors from ``build/vectors``, which lack the new runs. The patched benches
+now read ``build/eco/vectors``. Run signoff_channel_eco_02 then gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  goals        12 of 12 items passed
+   SIGNOFF PASS dsc_channel-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The table below compares release 1.0's partition with the ECO, both from
+sign-off.
+
+===============================  ===============  ===============
+Figure                           Release 1.0      ECO-1
+===============================  ===============  ===============
+Setup slack, func, SS            +15.908 ps       +16.003 ps
+Hold slack, FF                   +8.524 ps        +8.535 ps
+Static drop                      0.4944%          0.4946%
+Power, workload, TT              15.230 mW        15.230 mW
+Placed cells                     22,089           22,090
+Utilization                      53.85%           53.85%
+Cells added, removed, resized    none             1, 0, 0
+Nets rerouted                    none             48
+Mutants caught                   29 of 30         29 of 30
+===============================  ===============  ===============
+
+Flat timing across both levels with the changed partition (run
+flat_eco_01, ``make flat-timing-eco``) found no miss at SS and FF in func
+and shift. The offsets moved by 0.1 ps at most (u_ch6 -1.1, u_ch7 +4.1 ps
+at SS), and flat setup went from +21.5 to +21.6 ps.
+
+Left unchecked
+==============
+
+``make signoff`` does not yet run the ECO, and the hand-off views are still
+release 1.0's, so no release 1.1 is declared. ``make eco-gds-check`` found
+the changed partition inside the top's GDS equal to its own GDS (190 cells,
+32 layers, 0 findings), but no bad case was run with that target. The
+equivalence of the ECO netlist with the patched RTL rests
+on sign-off's equiv and rtl checks.
