@@ -141,7 +141,9 @@ signoff-channel-eco: eco-vectors $(ECO_DESIGN) $(ECO_CHANNEL_SYNTH) $(ECO_CHANNE
 
 # The top keeps release 1.0's netlist and layout. It takes the changed
 # partition's timing views, written as the top's flow writes them, and its
-# GDS is assembled again around the changed partition.
+# GDS is assembled again around the changed partition. The DEF is read where
+# the flow wrote it, because the technology file finds its LEF files from
+# the DEF's folder, and a copy elsewhere loses every wire and via.
 ECO_TOP_BUILD   := $(ECO_BUILD)/avezzano_dsc
 ECO_TOP_VIEWS   := $(ECO_TOP_BUILD)/channel_views
 ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results
@@ -162,7 +164,7 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_CHANNEL_FINAL) $(TOP_GDS) $(TOP_FLOW)/gds_
 	  print-GDSOAS_FILES | cut -d: -f2-); \
 	allow_empty=$$($(TOP_ORFS) FLOW_VARIANT=eco print-GDS_ALLOW_EMPTY | cut -d: -f2- | tr -d ' '); \
 	klayout -zz -rd tech_file=$(TOP_BUILD)/objects/asap7/avezzano_dsc/eco/klayout.lyt -rd layer_map= \
-	  -rd in_def=$(@D)/6_final.def -rd design_name=avezzano_dsc \
+	  -rd in_def=$(TOP_ECO_RESULTS)/6_final.def -rd design_name=avezzano_dsc \
 	  -rd in_files="$$gds_files" -rd allow_empty="$$allow_empty" \
 	  -rd out_file=$@ -r $(TOP_FLOW)/gds_assemble.py 2>&1 | tee $(@D)/6_2_assemble.log
 
