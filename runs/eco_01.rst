@@ -13,7 +13,8 @@ vector generator, benches and interface text change in
 ``build/eco/source``. Release 1.0's files and stage hashes stay as they are.
 The runs below were made in the checkout of run make_signoff_03, on its
 databases: channel_eco_01 at commit f678cc6, flat_eco_01 at 3892e51,
-signoff_channel_eco_02 at 673780a and signoff_top_eco_02 at c944305.
+signoff_channel_eco_02 at 673780a, and the top's sign-offs
+signoff_top_eco_01 to _03 at 673780a, c944305 and 59881c6.
 
 Layout ECO of the partition
 ===========================
@@ -81,12 +82,49 @@ flat_eco_01, ``make flat-timing-eco``) found no miss at SS and FF in func
 and shift. The offsets moved by 0.1 ps at most (u_ch6 -1.1, u_ch7 +4.1 ps
 at SS), and flat setup went from +21.5 to +21.6 ps.
 
+Top
+===
+
+The top keeps release 1.0's netlist, placement, tree and wires. ``make
+top-eco-variant`` writes the changed partition's timing views as the top's
+flow writes them (about 1,040 lines of each model differ from release
+1.0's, since the router rewired the partition's clock roots), with an
+abstract equal to release 1.0's, and assembles the top's GDS again around
+the changed partition. Only ``dsc_channel`` differs between the two top
+GDS files (192,558 shapes and 264,975 instances of its own, against 192,522
+and 264,951).
+
+Three sign-offs of the top's ECO were started:
+
+- signoff_top_eco_01 stopped at once on ``frozen``, ``frozen.start is the
+  final layout itself``: the top's database is the same file as release
+  1.0's. The start is now release 1.0's final top as its DEF.
+- signoff_top_eco_02 failed LVS: ``295963 wires, vias or pins of the
+  database are missing from the GDS`` and 15,938 nets open. The assembly had
+  read a copy of the top's DEF from another folder, where the technology
+  file found no LEF, so every wire and via was lost with warnings alone.
+  It was stopped, and the assembly now reads the DEF where the flow wrote
+  it.
+- signoff_top_eco_03, on the GDS assembled again, passed, 30 checks in 47
+  minutes, with the partition's level taken from signoff_channel_eco_02.
+  The top's setup (+83.6 ps), hold (+5.8 ps), drop (0.71%) and power
+  (136.9 mW) equal release 1.0's.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 143 s
+   PASS  lvs          7 of 7 items passed, 609 s
+   PASS  drc          3 of 3 items passed, 1307 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS avezzano_dsc-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Left unchecked
 ==============
 
 ``make signoff`` does not yet run the ECO, and the hand-off views are still
 release 1.0's, so no release 1.1 is declared. ``make eco-gds-check`` found
-the changed partition inside the top's GDS equal to its own GDS (190 cells,
-32 layers, 0 findings), but no bad case was run with that target. The
+the changed partition inside the final top's GDS equal to its own GDS (190
+cells, 32 layers, 0 findings), but no bad case was run with that target.
+The runs were made one by one, not by one command. The
 equivalence of the ECO netlist with the patched RTL rests
 on sign-off's equiv and rtl checks.

@@ -61,3 +61,6 @@ channel_eco_01,2026-12-22,f678cc6,partition,ECO,,,,,0,2869.6,22090,"make channel
 signoff_channel_eco_01,2026-12-22,ca93453,partition,sign-off,16.0,,8.5,,0,2869.6,22090,"signoff run signoff/dsc_channel_eco.toml: SIGNOFF FAIL, 25 passed; bench, gatesim, coverage and mutants failed because the benches read release 1.0's vectors without the new runs; frozen and goals passed; no record row yet"
 signoff_channel_eco_02,2026-12-22,673780a,partition,sign-off,16.0,,8.5,,0,2869.6,22090,"signoff run --record on channel_eco_01 with the patched benches reading build/eco/vectors: SIGNOFF PASS dsc_channel-eco, 29 passed; frozen pins, pin order, outline, placement and clock tree unchanged; goals met: setup +0.10 ps, hold +0.01 ps, drop +0.0002 points from release 1.0; mutants 29 of 30"
 flat_eco_01,2026-12-22,3892e51,flat,flat timing,21.6,,5.8,,,,,"make flat-timing-eco on top_route_08 with channel_eco_01 in all eight placements: 0 misses at SS and FF in func and shift; offsets -2.6 to +4.1 ps SS, -6.7 to -1.7 ps FF; clk_north -13.3 ps SS"
+signoff_top_eco_01,2026-12-22,673780a,top,sign-off,,,,,,,,"signoff run signoff/avezzano_dsc_eco.toml: stopped on frozen, 'frozen.start is the final layout itself', since the top's database is release 1.0's file; the start became release 1.0's final top DEF"
+signoff_top_eco_02,2026-12-22,c944305,top,sign-off,,,,,,,,"LVS failed: 295,963 wires, vias or pins missing from the GDS and 15,938 nets open, because the top GDS was assembled from a copied DEF whose folder gave the KLayout technology file no LEF; stopped, the assembly now reads the DEF in place"
+signoff_top_eco_03,2026-12-22,59881c6,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --record on release 1.0's top with the ECO-1 partition's views and GDS: SIGNOFF PASS avezzano_dsc-eco, 30 passed in 47 minutes; frozen netlist, placement, tree, pins, outline and base layers unchanged; levels from signoff_channel_eco_02; setup, hold, drop and power equal to release 1.0's"
