@@ -63,11 +63,13 @@ early: $(CHANNEL_PLACED) $(TOP_SYNTH)
 # Sign-off of every level
 # =============================================================================
 
-# Every level from its sources to GDS, the top through its ECO stage, the
-# command on each, then the project's own checks and the hand-off views.
-# Each level's sign-off starts as soon as that level is built, so that with
-# make -j2 the partition is signed off while the top is built. A verdict is
-# kept in a file and the last step reads both, so that each part runs
+# Every level of release 1.0 from its sources to GDS, the top through its
+# ECO stage, then ECO-1 on the partition and the top with the changed
+# partition (release 1.1), the command on each of the four, then the
+# project's own checks on both releases and release 1.1's hand-off views.
+# Each sign-off starts as soon as its level is built, so that with make -j2
+# the partition and its ECO are signed off while the top is built. A verdict
+# is kept in a file and the last step reads all four, so that each part runs
 # whatever the others give.
 # SIGNOFF_ARGS adds options to each level's run, such as --record on the
 # run whose figures are committed to runs/signoff.csv
@@ -95,9 +97,9 @@ signoff-top: vectors $(TOP_GDS)
 	signoff run $(SIGNOFF_TOP) $(SIGNOFF_ARGS) && echo PASS >build/signoff/avezzano_dsc.verdict \
 	  || echo FAIL >build/signoff/avezzano_dsc.verdict
 
-signoff: signoff-channel signoff-top
+signoff: signoff-channel signoff-top signoff-channel-eco signoff-top-eco
 	status=0; \
-	for level in dsc_channel avezzano_dsc; do \
+	for level in dsc_channel avezzano_dsc dsc_channel_eco avezzano_dsc_eco; do \
 	  verdict=$$(cat build/signoff/$$level.verdict 2>/dev/null || echo MISSING); \
 	  echo "$$level: $$verdict"; \
 	  [ "$$verdict" = PASS ] || status=1; \
@@ -105,8 +107,9 @@ signoff: signoff-channel signoff-top
 	$(MAKE) -k own-checks views FLAT_TIMING_RUN='$(SIGNOFF_RUN)' || status=1; \
 	exit $$status
 
+# Release 1.0's checks, then those of ECO-1 (eco/eco.mk)
 .PHONY: own-checks
-own-checks: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS) $(ECO_OWN_CHECKS)
 
 # Short excerpts of each level's routing and sign-off reports for runs/
 .PHONY: excerpts

@@ -171,7 +171,9 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_CHANNEL_FINAL) $(TOP_GDS) $(TOP_FLOW)/gds_
 .PHONY: top-eco-variant signoff-top-eco flat-timing-eco
 top-eco-variant: $(ECO_TOP_VIEWS)/dsc_channel.lef $(ECO_TOP_RESULTS)/6_final.gds
 
-signoff-top-eco: eco-vectors $(ECO_BUILD)/design/avezzano_dsc.json top-eco-variant
+# The top's levels check reads the partition ECO's sign-off report, so that
+# sign-off runs first
+signoff-top-eco: eco-vectors $(ECO_BUILD)/design/avezzano_dsc.json top-eco-variant signoff-channel-eco
 	mkdir -p build/signoff
 	rm -f build/signoff/avezzano_dsc_eco.verdict
 	signoff run signoff/avezzano_dsc_eco.toml $(SIGNOFF_ARGS) && echo PASS >build/signoff/avezzano_dsc_eco.verdict \
@@ -189,3 +191,39 @@ flat-timing-eco: $(ECO_CHANNEL_FINAL)
 eco-gds-check: $(ECO_TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(ECO_ROOT)/tests/gds_partition/check_gds_partition.py --cell dsc_channel \
 	  --top $< --partition $(ECO_CHANNEL_RESULTS)/6_final.gds | tee $(ECO_BUILD)/gds_check.txt
+
+# The same check must fail when the partition's GDS is release 1.0's, which
+# lacks the ECO's cell: a difference (exit code 1) that names the added cell
+.PHONY: eco-gds-check-bad
+eco-gds-check-bad: $(ECO_TOP_RESULTS)/6_final.gds
+	status=0; \
+	$(PYTHON_EXE) $(ECO_ROOT)/tests/gds_partition/check_gds_partition.py --cell dsc_channel \
+	  --top $< --partition $(CHANNEL_RESULTS)/6_final.gds >$(ECO_BUILD)/gds_check_bad.txt || status=$$?; \
+	cat $(ECO_BUILD)/gds_check_bad.txt; \
+	test $$status -eq 1
+	grep -q '^INSTS    OA21x2_ASAP7_75t_R has 1 instances in the top, 0 in its own GDS' $(ECO_BUILD)/gds_check_bad.txt
+
+# =============================================================================
+# Own checks on the ECO's netlists and databases
+# =============================================================================
+
+# The checks that read the partition's layout or the RTL run again on the
+# changed partition and the patched RTL, each in its own folder. The top's
+# layout is release 1.0's, so the top's placement check is not repeated.
+ECO_CHANNEL_NETLIST := $(ECO_CHANNEL_RESULTS)/6_final.v
+
+# Both shift runs in one make, so that their cell models are written once
+.PHONY: scan-shift-eco check-targets-eco reset-xstate-eco
+scan-shift-eco: $(ECO_CHANNEL_FINAL)
+	$(MAKE) scan-shift-channel scan-shift-top SCAN_SHIFT_BUILD=$(ECO_BUILD)/scan_shift \
+	  SCAN_SHIFT_CHANNEL_NETLIST=$(ECO_CHANNEL_NETLIST)
+
+check-targets-eco: $(ECO_CHANNEL_FINAL)
+	$(MAKE) check-targets CHECK_TARGETS_BUILD=$(ECO_BUILD)/check_targets \
+	  CHECK_TARGETS_CHANNEL_DB=$(ECO_CHANNEL_RESULTS)/6_final.odb
+
+reset-xstate-eco: $(ECO_STAMP)
+	$(MAKE) reset-xstate RESET_XSTATE_OUT=$(ECO_BUILD)/reset_xstate RESET_XSTATE_RTL_ROOT=$(ECO_SOURCE)
+
+ECO_OWN_CHECKS = scan-shift-eco check-targets-eco reset-xstate-eco \
+                 flat-timing-eco eco-gds-check eco-gds-check-bad

@@ -14,9 +14,27 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # Inputs of each level
 # =============================================================================
 
-# Final results that sign-off reads, the top's after its ECO
+# Release whose views are written. Release 1.1's are those of ECO-1: the
+# changed partition, and the top's release 1.0 layout with the changed
+# partition's timing views and its GDS assembled around the changed
+# partition. VIEWS_RELEASE=1.0 writes release 1.0's views.
+VIEWS_RELEASE ?= 1.1
+ifeq ($(VIEWS_RELEASE),1.1)
+VIEWS_RESULTS_dsc_channel  := $(VIEWS_ROOT)/build/eco/dsc_channel/results/asap7/dsc_channel/eco
+VIEWS_RESULTS_avezzano_dsc := $(VIEWS_ROOT)/build/eco/avezzano_dsc/results
+VIEWS_CHANNEL_VIEWS        := $(VIEWS_ROOT)/build/eco/avezzano_dsc/channel_views
+VIEWS_SIGNOFF_dsc_channel  := dsc_channel-eco
+VIEWS_SIGNOFF_avezzano_dsc := avezzano_dsc-eco
+else ifeq ($(VIEWS_RELEASE),1.0)
+# Final results that sign-off reads, the top's after its ECO stage
 VIEWS_RESULTS_dsc_channel  := $(VIEWS_ROOT)/build/dsc_channel/results/asap7/dsc_channel/base
 VIEWS_RESULTS_avezzano_dsc := $(VIEWS_ROOT)/build/avezzano_dsc/results/asap7/avezzano_dsc/eco
+VIEWS_CHANNEL_VIEWS        := $(VIEWS_ROOT)/build/avezzano_dsc/channel_views
+VIEWS_SIGNOFF_dsc_channel  := dsc_channel
+VIEWS_SIGNOFF_avezzano_dsc := avezzano_dsc
+else
+$(error VIEWS_RELEASE is 1.1 or 1.0, not $(VIEWS_RELEASE))
+endif
 
 # Clocks for the timing models. The partition takes the same file as the
 # views that the top is built with.
@@ -26,7 +44,7 @@ VIEWS_SDC_avezzano_dsc := $(VIEWS_FLOW)/avezzano_dsc_view.sdc
 # Macro timing views of corner $(1). The SRAM has one view for all corners,
 # and the top reads the partition views that its flow used.
 VIEWS_MACRO_LIBS_dsc_channel  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
-VIEWS_MACRO_LIBS_avezzano_dsc = $(VIEWS_ROOT)/build/avezzano_dsc/channel_views/dsc_channel_$(1).lib \
+VIEWS_MACRO_LIBS_avezzano_dsc = $(VIEWS_CHANNEL_VIEWS)/dsc_channel_$(1).lib \
                                 $(VIEWS_ROOT)/views/dsc_pll_$(1).lib
 
 VIEWS_MODES := func shift
@@ -172,7 +190,7 @@ views-readback-$(1)-$(2): $(call VIEWS_FILES,$(1)) $(call VIEWS_FILES,dsc_channe
 	python3 $(VIEWS_FLOW)/sdc_readback.py --design $(1) --mode $(2) \
 	  --sdc $(VIEWS_BUILD)/$(1)/$(1).$(2).sdc --netlist $(VIEWS_BUILD)/$(1)/$(1).v \
 	  --spef $(VIEWS_BUILD)/$(1)/$(1).spef --clocks $(VIEWS_BUILD)/work/$(1)/$(1).$(2).clocks \
-	  --report $(VIEWS_ROOT)/build/signoff/$(1)/report.json \
+	  --report $(VIEWS_ROOT)/build/signoff/$(VIEWS_SIGNOFF_$(1))/report.json \
 	  --libs "ss=$$$$kit_ss $(call VIEWS_HANDOFF_LIBS_$(1),ss)" \
 	  --libs "tt=$$$$kit_tt $(call VIEWS_HANDOFF_LIBS_$(1),tt)" \
 	  --libs "ff=$$$$kit_ff $(call VIEWS_HANDOFF_LIBS_$(1),ff)" \
@@ -252,7 +270,7 @@ views-bad-readback: $(call VIEWS_FILES,avezzano_dsc) $(call VIEWS_FILES,dsc_chan
 	    --sdc $(VIEWS_BAD)/readback/$$case.sdc --netlist $(VIEWS_BUILD)/avezzano_dsc/avezzano_dsc.v \
 	    --spef $(VIEWS_BUILD)/avezzano_dsc/avezzano_dsc.spef \
 	    --clocks $(VIEWS_BUILD)/work/avezzano_dsc/avezzano_dsc.func.clocks \
-	    --report $(VIEWS_ROOT)/build/signoff/avezzano_dsc/report.json \
+	    --report $(VIEWS_ROOT)/build/signoff/$(VIEWS_SIGNOFF_avezzano_dsc)/report.json \
 	    --libs "ss=$$kit_ss $(call VIEWS_HANDOFF_LIBS_avezzano_dsc,ss)" \
 	    --out $(VIEWS_BAD)/readback/$$case.txt >/dev/null || exit 1; \
 	done

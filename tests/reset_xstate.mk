@@ -9,6 +9,9 @@ RESET_XSTATE_OUT      ?= build/reset_xstate
 RESET_XSTATE_KIT      ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 RESET_XSTATE_SECONDS  ?= 120
 
+# Folder that holds the RTL of the good copy, such as a patched copy
+RESET_XSTATE_RTL_ROOT ?= .
+
 # The PLL stub among the RTL gives way to the PLL simulation model, which
 # reads its lock-drop control from the testbench package
 RESET_XSTATE_STUBS    ?= rtl/dsc_pll.sv
@@ -79,7 +82,7 @@ endef
 reset-xstate:
 	rm -rf $(RESET_XSTATE_OUT)/good
 	mkdir -p $(RESET_XSTATE_OUT)/good
-	$(call RESET_XSTATE_SIMULATE,$(RESET_XSTATE_OUT)/good,.)
+	$(call RESET_XSTATE_SIMULATE,$(RESET_XSTATE_OUT)/good,$(RESET_XSTATE_RTL_ROOT))
 	test "$$(cat $(RESET_XSTATE_OUT)/good/run.rc)" = 0 \
 	  && grep -qx 'RESET XSTATE PASS' $(RESET_XSTATE_OUT)/good/run.log \
 	  && ! grep -q '^FAIL' $(RESET_XSTATE_OUT)/good/run.log \
