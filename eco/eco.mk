@@ -193,7 +193,8 @@ eco-gds-check: $(ECO_TOP_RESULTS)/6_final.gds
 	  --top $< --partition $(ECO_CHANNEL_RESULTS)/6_final.gds | tee $(ECO_BUILD)/gds_check.txt
 
 # The same check must fail when the partition's GDS is release 1.0's, which
-# lacks the ECO's cell: a difference (exit code 1) that names the added cell
+# lacks the ECO's cell and wires: a difference (exit code 1) in the
+# partition cell's instances and an XOR difference on the cell's layers
 .PHONY: eco-gds-check-bad
 eco-gds-check-bad: $(ECO_TOP_RESULTS)/6_final.gds
 	status=0; \
@@ -201,7 +202,8 @@ eco-gds-check-bad: $(ECO_TOP_RESULTS)/6_final.gds
 	  --top $< --partition $(CHANNEL_RESULTS)/6_final.gds >$(ECO_BUILD)/gds_check_bad.txt || status=$$?; \
 	cat $(ECO_BUILD)/gds_check_bad.txt; \
 	test $$status -eq 1
-	grep -q '^INSTS    OA21x2_ASAP7_75t_R has 1 instances in the top, 0 in its own GDS' $(ECO_BUILD)/gds_check_bad.txt
+	grep -q '^INSTS    dsc_channel has ' $(ECO_BUILD)/gds_check_bad.txt
+	grep -q '^XOR      11/0: ' $(ECO_BUILD)/gds_check_bad.txt
 
 # =============================================================================
 # Own checks on the ECO's netlists and databases
