@@ -44,14 +44,31 @@ The table below lists what is handed over and where it comes from.
      - ``build/flat_timing/budgets.rst``, copied into the specification,
        section 7.1
      - ``make flat-timing``
-   * - Flat timing report
+   * - Flat timing report, release 1.0
      - ``build/flat_timing/report.txt``
      - ``make flat-timing``
+   * - Flat timing report, release 1.1
+     - ``build/eco/flat_timing/report.txt``
+     - ``make flat-timing-eco``
+   * - Interface of release 1.1
+     - ``build/eco/source/doc/interface.rst``
+     - ``make eco-source``
 
 The views are described in Avezzano-DSC Hand-off Views, and the PLL's views
 and pin order in Avezzano-DSC PLL Views. The GDS holds the SRAM
 ``fakeram7_128x64`` and the PLL as empty cells, which chip integration must
 fill (Avezzano-DSC Hand-off Views, section 3).
+
+``make views`` writes the views of release 1.1. Release 1.1 is release 1.0
+with ECO-1 in the channel partition: the sticky ``STATUS.OUT_SAT`` bit of
+each channel is set only by a clamped sample that arrived with
+``adc_valid`` high. Ports, pins, outline, placement, clock tree, the top's
+layout and every other register bit are those of release 1.0, and so are
+the figures of section 9 except where that section says otherwise. The
+interface text of release 1.1 is release 1.0's with ECO-1's change, written
+by ``make eco-source`` from ``eco/out_sat_valid.patch``; Avezzano-DSC
+Interface, sections 4 and 5, in that copy give the new rule and where a
+write of 1 meets a clamp.
 
 2 Supplies
 ==========

@@ -38,19 +38,34 @@ Constraints        ``LEVEL.shift.sdc``     ``write_sdc`` on the final database  
 =========
 
 Each level's views come from the final results that its sign-off
-configuration names. The top's results are those of its ECO, which repairs
-the routed database. The table below gives the folder of each level.
+configuration names. ``make views`` writes the views of release 1.1, whose
+partition is that of ECO-1 (the channel's ``STATUS.OUT_SAT`` set by valid
+samples only) and whose top is release 1.0's layout with the changed
+partition inside. ``make views VIEWS_RELEASE=1.0`` writes release 1.0's
+views instead. The table below gives the folder of each level.
 
-================  ===========================================================
-Level             Final results
-================  ===========================================================
-``dsc_channel``   ``build/dsc_channel/results/asap7/dsc_channel/base/``
-``avezzano_dsc``  ``build/avezzano_dsc/results/asap7/avezzano_dsc/eco/``
-================  ===========================================================
+================  ==============  ===========================================================
+Level             Release         Final results
+================  ==============  ===========================================================
+``dsc_channel``   1.1             ``build/eco/dsc_channel/results/asap7/dsc_channel/eco/``
+``avezzano_dsc``  1.1             ``build/eco/avezzano_dsc/results/``
+``dsc_channel``   1.0, 1.0.1      ``build/dsc_channel/results/asap7/dsc_channel/base/``
+``avezzano_dsc``  1.0, 1.0.1      ``build/avezzano_dsc/results/asap7/avezzano_dsc/eco/``
+================  ==============  ===========================================================
 
-The top's timing models also read the partition views that the top's own flow
-was built with, in ``build/avezzano_dsc/channel_views/``, and the PLL views in
-``views/``.
+The partition's results of release 1.1 are those of the layout ECO on
+release 1.0's routed partition. The top's results of release 1.1 are copies
+of release 1.0's final database, netlist, DEF and SPEF, with the GDS
+assembled again around the changed partition; the top's own ECO stage of
+release 1.0, which repairs its routed database, made them.
+
+The top's timing models also read the partition views that the top is timed
+with: for release 1.1 those written from the changed partition in
+``build/eco/avezzano_dsc/channel_views/``, for release 1.0 those that the
+top's own flow was built with in ``build/avezzano_dsc/channel_views/``. Both
+read the PLL views in ``views/``. The read-back of the hand-off SDC (section
+8) compares with the sign-off report of the same release's configuration:
+``dsc_channel-eco`` and ``avezzano_dsc-eco`` for release 1.1.
 
 3 Layout
 ========

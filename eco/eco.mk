@@ -227,5 +227,57 @@ check-targets-eco: $(ECO_CHANNEL_FINAL)
 reset-xstate-eco: $(ECO_STAMP)
 	$(MAKE) reset-xstate RESET_XSTATE_OUT=$(ECO_BUILD)/reset_xstate RESET_XSTATE_RTL_ROOT=$(ECO_SOURCE)
 
+# =============================================================================
+# Named mutants of the change
+# =============================================================================
+
+# Each mutant is a copy of the patched tree with one line of the subtractor
+# changed: the qualifier dropped (release 1.0's rule), or the valid bit of
+# the sample before (the output register's) or after (the input port's).
+# The top bench, run by sign-off from the copy, must fail on each at the
+# run out_sat_valid, and pass on an unchanged copy made the same way, so
+# that a broken copy cannot count as a caught mutant. The sign-off
+# configurations' own mutants are drawn at random and need not hit these.
+ECO_MUTANT_FILE             := rtl/dsc_subtractor.sv
+ECO_MUTANT_FROM             := assign saturated = valid \& (|clipped);
+ECO_MUTANT_TO_no_valid      := assign saturated = |clipped;
+ECO_MUTANT_TO_previous_valid := assign saturated = ser_valid \& (|clipped);
+ECO_MUTANT_TO_next_valid    := assign saturated = adc_valid \& (|clipped);
+ECO_MUTANTS                 := no_valid previous_valid next_valid
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_VECTORS)/.done
+	rm -rf $(ECO_BUILD)/mutants
+	for mutant in unchanged $(ECO_MUTANTS); do \
+	  copy=$(ECO_BUILD)/mutants/$$mutant; \
+	  mkdir -p $$copy/build/eco; \
+	  tar -C $(ECO_SOURCE) --exclude=./.patched -cf - . | tar -C $$copy -xf -; \
+	  ln -s $(ECO_VECTORS) $$copy/build/eco/vectors; \
+	  to='$(ECO_MUTANT_FROM)'; \
+	  case $$mutant in \
+	    no_valid) to='$(ECO_MUTANT_TO_no_valid)';; \
+	    previous_valid) to='$(ECO_MUTANT_TO_previous_valid)';; \
+	    next_valid) to='$(ECO_MUTANT_TO_next_valid)';; \
+	  esac; \
+	  sed -i "s/^  $(ECO_MUTANT_FROM)\$$/  $$to/" $$copy/$(ECO_MUTANT_FILE); \
+	  changed=$$(diff $(ECO_SOURCE)/$(ECO_MUTANT_FILE) $$copy/$(ECO_MUTANT_FILE) | grep -c '^>' || true); \
+	  expected=1; [ $$mutant = unchanged ] && expected=0; \
+	  test "$$changed" = $$expected \
+	    || { echo "eco-mutants: $$mutant changed $$changed lines of $(ECO_MUTANT_FILE), not $$expected"; exit 1; }; \
+	  status=0; \
+	  (cd $$copy && signoff run signoff/dsc_channel.toml --only bench --out $$copy/build/bench) \
+	    >$$copy/bench.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)  bench|fail run/' $$copy/bench.log | cut -c1-160; \
+	  if [ $$mutant = unchanged ]; then \
+	    test $$status -eq 0 && grep -q '^PASS  bench' $$copy/bench.log \
+	      || { echo "eco-mutants: the unchanged copy fails its bench (exit $$status)"; exit 1; }; \
+	    echo "eco-mutants: the unchanged copy passes its bench"; \
+	  else \
+	    test $$status -eq 1 && grep -q 'fail run/test=out_sat_valid: BENCH FAIL' $$copy/bench.log \
+	      || { echo "eco-mutants: $$mutant survives (exit $$status)"; exit 1; }; \
+	    echo "eco-mutants: $$mutant caught by out_sat_valid"; \
+	  fi; \
+	done
+
 ECO_OWN_CHECKS = scan-shift-eco check-targets-eco reset-xstate-eco \
-                 flat-timing-eco eco-gds-check eco-gds-check-bad
+                 flat-timing-eco eco-gds-check eco-gds-check-bad eco-mutants
