@@ -555,20 +555,22 @@ The items below limit what the views and the sign-off figures show.
 --------------
 
 ``signoff/pending`` is empty: no item of either level is open on the
-released layout (run make_signoff_02, flat timing flat_05). The known limits
+layout of release 1.1 or of release 1.0 (run make_signoff_04). The known limits
 of section 8.1 stay, and so does partition mutant 2, which differs only at a
 frame position that the counter never reaches.
 
 9 Figures of the released layout
 ================================
 
-The table below gives the figures that the released layout of both levels
-shows, each from the sign-off item or the project's own check named. They
-are those of Release 1.0: the routed top of run top_route_08 with its
-partitions' clock pins trimmed by the ECO stage, on the partition of run
-channel_17, both built by ``make -j2 signoff`` from an empty build folder
-(run make_signoff_01, commit 5e18ac0), signed off with every own check in
-run make_signoff_02 (commit 7c77fea), and flat timing on them (flat_05).
+The table below gives the figures that the layout of release 1.1 shows,
+each from the sign-off item or the project's own check named: release 1.0's
+routed top of run top_route_08, with its partitions' clock pins trimmed by
+the top's ECO stage, around ECO-1's partition, all signed off with every
+own check in run make_signoff_04 (commit f824ac6), whose flat timing ran
+with the changed partition in all eight placements. Release 1.0's figures
+(runs make_signoff_02 and flat_05) differ from these by 0.3 ps at most: flat
+setup +21.5 ps, SS offsets -2.6 to +4.0 ps and ``clk_north`` -13.4 ps at SS
+in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -581,106 +583,106 @@ run make_signoff_02 (commit 7c77fea), and flat timing on them (flat_05).
      - Run
    * - Static drop, top, ``VDD``
      - 1.5%
-     - ``avezzano_dsc:ir:drop/VDD``
+     - ``avezzano_dsc-eco:ir:drop/VDD``
      - 0.71%
-     - make_signoff_02
+     - make_signoff_04
    * - Static drop, top, ``VSS``
      - 1.5%
-     - ``avezzano_dsc:ir:drop/VSS``
+     - ``avezzano_dsc-eco:ir:drop/VSS``
      - 0.63%
-     - make_signoff_02
+     - make_signoff_04
    * - Static drop, top, ``VDD_PLL``
      - 1.5%
-     - ``avezzano_dsc:ir:drop/VDD_PLL``
+     - ``avezzano_dsc-eco:ir:drop/VDD_PLL``
      - 0% (the PLL views carry no power)
-     - make_signoff_02
+     - make_signoff_04
    * - Static drop, top, ``VSS_PLL``
      - 1.5%
-     - ``avezzano_dsc:ir:drop/VSS_PLL``
+     - ``avezzano_dsc-eco:ir:drop/VSS_PLL``
      - 0% (the PLL views carry no power)
-     - make_signoff_02
+     - make_signoff_04
    * - Static drop, partition, ``VDD`` and ``VSS``
      - 0.5%
-     - ``dsc_channel:ir:drop/VDD``, ``drop/VSS``
+     - ``dsc_channel-eco:ir:drop/VDD``, ``drop/VSS``
      - 0.28% VDD, 0.49% VSS
-     - make_signoff_02
+     - make_signoff_04
    * - Power, workload, TT
      - none
-     - ``avezzano_dsc:power:total``
+     - ``avezzano_dsc-eco:power:total``
      - 136.9 mW
-     - make_signoff_02
+     - make_signoff_04
    * - Setup slack, func, SS
      - 0 ps
-     - ``avezzano_dsc:slack:setup/func/SS``
+     - ``avezzano_dsc-eco:slack:setup/func/SS``
      - +83.6 ps
-     - make_signoff_02
+     - make_signoff_04
    * - Hold slack, func, FF
      - 0 ps
-     - ``avezzano_dsc:slack:hold/func/FF``
+     - ``avezzano_dsc-eco:slack:hold/func/FF``
      - +8.7 ps
-     - make_signoff_02
+     - make_signoff_04
    * - Setup slack, shift, SS
      - 0 ps
-     - ``avezzano_dsc:slack:setup/shift/SS``
+     - ``avezzano_dsc-eco:slack:setup/shift/SS``
      - +2068.7 ps
-     - make_signoff_02
+     - make_signoff_04
    * - Hold slack, shift, worst corner
      - 0 ps
-     - ``avezzano_dsc:slack:hold/shift/*``
+     - ``avezzano_dsc-eco:slack:hold/shift/*``
      - +5.8 ps at FF
-     - make_signoff_02
+     - make_signoff_04
    * - Flat setup slack, func and shift, SS
      - 0 ps
-     - ``make flat-timing``, ``setup``
-     - +21.5 ps func, +1869.5 ps shift
-     - flat_05
+     - ``make flat-timing-eco``, ``setup``
+     - +21.6 ps func, +1869.5 ps shift
+     - make_signoff_04
    * - Flat hold slack, func and shift, FF
      - 0 ps
-     - ``make flat-timing``, ``hold``
+     - ``make flat-timing-eco``, ``hold``
      - +8.7 ps func, +5.8 ps shift
-     - flat_05
+     - make_signoff_04
    * - Clock offset between levels, SS, ``u_ch0`` to ``u_ch7``
      - 10 ps
-     - ``make flat-timing``, ``offset/u_ch*``
-     - -2.6 to +4.0 ps
-     - flat_05
+     - ``make flat-timing-eco``, ``offset/u_ch*``
+     - -2.6 to +4.1 ps
+     - make_signoff_04
    * - Clock offset between levels, FF, ``u_ch0`` to ``u_ch7``
      - 10 ps
-     - ``make flat-timing``, ``offset/u_ch*``
+     - ``make flat-timing-eco``, ``offset/u_ch*``
      - -6.7 to -1.7 ps
-     - flat_05
+     - make_signoff_04
    * - ``clk_south`` against its port registers, SS and FF
      - 30 ps
-     - ``make flat-timing``, ``skew/clk_south``
+     - ``make flat-timing-eco``, ``skew/clk_south``
      - -0.1 ps SS, -3.1 ps FF
-     - flat_05
+     - make_signoff_04
    * - ``clk_north`` against its port registers, SS and FF
      - 30 ps
-     - ``make flat-timing``, ``skew/clk_north``
-     - -13.4 ps SS, -10.5 ps FF
-     - flat_05
+     - ``make flat-timing-eco``, ``skew/clk_north``
+     - -13.3 ps SS, -10.5 ps FF
+     - make_signoff_04
    * - PLL ``div`` setup and hold slack to ``pclk``
      - 0 ps
-     - ``make flat-timing``, ``pll/div/setup``, ``pll/div/hold``
+     - ``make flat-timing-eco``, ``pll/div/setup``, ``pll/div/hold``
      - setup +9160.8 ps, hold +74.9 ps
-     - flat_05
+     - make_signoff_04
    * - PLL ``lock`` and ``frame_sync`` slack
      - 0 ps
-     - ``make flat-timing``, ``pll/lock/*``, ``pll/frame_sync/*``
+     - ``make flat-timing-eco``, ``pll/lock/*``, ``pll/frame_sync/*``
      - hold +32.4 ps at worst
-     - flat_05
+     - make_signoff_04
    * - Pins over the slew limit
      - 0
-     - ``avezzano_dsc:electrical:slew/*``
+     - ``avezzano_dsc-eco:electrical:slew/*``
      - 0, worst 308.1 ps
-     - make_signoff_02
+     - make_signoff_04
    * - DRC markers beyond a stock block's
      - 0
-     - ``avezzano_dsc:drc``
+     - ``avezzano_dsc-eco:drc``
      - none beyond a stock block's
-     - make_signoff_02
+     - make_signoff_04
    * - Scan chains shifted, with their lengths
      - 36 of 36
-     - ``make scan-shift-top``
+     - ``make scan-shift-eco``
      - 36 of 36, 629, 629, 630, 109 flops and 32 of 494
-     - make_signoff_02
+     - make_signoff_04

@@ -254,6 +254,42 @@ of each path group at SS.
 9 Runs
 ======
 
+9.1 Release 1.1
+---------------
+
+Release 1.1's views were written by ``make views``, the last step of ``make
+-j2 signoff`` in run make_signoff_04 at commit f824ac6, from ECO-1's
+partition (built in that run from release 1.0's routed partition) and
+release 1.0's top with the changed partition's views and its GDS assembled
+around it. Every check of section 8 passed on both levels, and each of its
+broken inputs failed for the reason that it was built for. The partition's
+GDS, netlist and the top's GDS in ``build/views`` are byte for byte the
+files that the ECO configurations' sign-off read, and the partition's
+netlist holds the ECO's cell ``eco_out_sat_valid``. The partition inside
+the top's GDS compared equal to the partition's own GDS (190 cells, 32
+layers, no finding).
+
+The table below gives the read-back of each hand-off SDC against the
+figures of ``dsc_channel-eco`` and ``avezzano_dsc-eco`` in the same run
+(``build/views/readback/``).
+
+================  =====  ======================  ======================
+Level             Mode   Setup, SS / TT / FF     Hold, SS / TT / FF
+                         (ps from sign-off)      (ps from sign-off)
+================  =====  ======================  ======================
+``dsc_channel``   func   0.00 / -0.14 / -0.04    0.00 / 0.00 / 0.00
+``dsc_channel``   shift  +0.07 / +0.14 / +0.04   0.00 / 0.00 / 0.00
+``avezzano_dsc``  func   +0.51 / +0.69 / -0.57   0.00 / 0.00 / 0.00
+``avezzano_dsc``  shift  +0.51 / -0.69 / +0.57   -0.01 / +0.04 / -0.01
+================  =====  ======================  ======================
+
+The partition's TT and FF setup read back 0.14 and 0.04 ps from sign-off,
+against 0.02 and 0.00 ps for release 1.0's partition, still within the
+1 ps of the check. Its cause was not looked into.
+
+9.2 Release 1.0.1
+-----------------
+
 The views were written by ``make views``, the last step of ``make -j2
 signoff`` in run make_signoff_03 at commit 87d9f35, from the databases of
 runs top_route_08 and channel_17 and the top's GDS assembled again in that

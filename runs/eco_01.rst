@@ -121,10 +121,12 @@ Three sign-offs of the top's ECO were started:
 Left unchecked
 ==============
 
-``make signoff`` does not yet run the ECO, and the hand-off views are still
-release 1.0's, so no release 1.1 is declared. ``make eco-gds-check`` found
-the changed partition inside the final top's GDS equal to its own GDS (190
-cells, 32 layers, 0 findings), but no bad case was run with that target.
-The runs were made one by one, not by one command. The
-equivalence of the ECO netlist with the patched RTL rests
-on sign-off's equiv and rtl checks.
+When these runs were made, ``make signoff`` did not yet run the ECO and the
+hand-off views were still release 1.0's; both came later (run
+make_signoff_04, which built and signed off ECO-1 again from an empty
+``build/eco``, with the same results). ``make eco-gds-check`` found the
+changed partition inside the final top's GDS equal to its own GDS (190
+cells, 32 layers, 0 findings); its bad case, ``make eco-gds-check-bad``,
+came later too. The runs above were made one by one, not by one command.
+The equivalence of the ECO netlist with the patched RTL rests on
+sign-off's equiv and rtl checks.

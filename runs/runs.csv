@@ -64,3 +64,12 @@ flat_eco_01,2026-12-22,3892e51,flat,flat timing,21.6,,5.8,,,,,"make flat-timing-
 signoff_top_eco_01,2026-12-22,673780a,top,sign-off,,,,,,,,"signoff run signoff/avezzano_dsc_eco.toml: stopped on frozen, 'frozen.start is the final layout itself', since the top's database is release 1.0's file; the start became release 1.0's final top DEF"
 signoff_top_eco_02,2026-12-22,c944305,top,sign-off,,,,,,,,"LVS failed: 295,963 wires, vias or pins missing from the GDS and 15,938 nets open, because the top GDS was assembled from a copied DEF whose folder gave the KLayout technology file no LEF; stopped, the assembly now reads the DEF in place"
 signoff_top_eco_03,2026-12-22,59881c6,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run --record on release 1.0's top with the ECO-1 partition's views and GDS: SIGNOFF PASS avezzano_dsc-eco, 30 passed in 47 minutes; frozen netlist, placement, tree, pins, outline and base layers unchanged; levels from signoff_channel_eco_02; setup, hold, drop and power equal to release 1.0's"
+make_signoff_04,2026-12-22,f824ac6,both,sign-off,,,,,,,,"make -j2 signoff SIGNOFF_ARGS=--record on a clean clone with release 1.0's stages (hashes unchanged) and no build/eco: ECO-1 built in the run (patched copy, vectors, synthesis, layout ECO, top variant); SIGNOFF PASS dsc_channel 28, avezzano_dsc 29, dsc_channel-eco 29, avezzano_dsc-eco 30; every own check of both releases and every bad case passed; release 1.1's views written and read back; exit 0 in 2 h 22 min; runs/signoff.csv unchanged"
+channel_eco_02,2026-12-22,f824ac6,partition,ECO,,,,,0,2869.6,22090,"make channel-eco inside make_signoff_04, from an empty build/eco: the same lines as channel_eco_01 (one OA21x2 added, 0 moved or removed, 48 nets rerouted, DRT 72 to 0); detailed route 2141 s beside the release sign-offs"
+signoff_channel_eco_03,2026-12-22,f824ac6,partition,sign-off,16.0,,8.5,,0,2869.6,22090,"in make_signoff_04, --record: SIGNOFF PASS dsc_channel-eco, 29 passed; frozen 5 of 5, goals 12 of 12 (setup +0.095 ps, hold +0.011 ps, drop +0.0002 points from release 1.0); record unchanged"
+signoff_top_eco_04,2026-12-22,f824ac6,top,sign-off,83.6,,5.8,,0,1985.6,14470,"in make_signoff_04, --record: SIGNOFF PASS avezzano_dsc-eco, 30 passed; frozen 6 of 6 with 0 changes; levels from signoff_channel_eco_03; record unchanged"
+flat_eco_02,2026-12-22,f824ac6,flat,flat timing,21.6,,5.8,,,,,"make flat-timing-eco inside make_signoff_04: 0 misses at SS and FF in func and shift; offsets -2.6 to +4.1 ps SS, -6.7 to -1.7 ps FF; equal to flat_eco_01"
+release_channel_eco_01,2026-12-22,f824ac6,partition,sign-off,16.0,,8.5,,0,2869.6,22090,"signoff run signoff/dsc_channel_eco.toml --release on make_signoff_04's build: SIGNOFF PASS, 30 passed, record 22 of 22"
+release_top_eco_01,2026-12-22,f824ac6,top,sign-off,83.6,,5.8,,0,1985.6,14470,"signoff run signoff/avezzano_dsc_eco.toml --release on make_signoff_04's build: SIGNOFF PASS, 31 passed, record 20 of 20, 45 minutes"
+eco_mutants_01,2026-12-22,139304a,partition,function,,,,,,,,"make eco-mutants: the unchanged copy of the patched tree passes its bench (14 of 14); qualifier dropped, output register's valid (a cycle late) and the input port's valid (a cycle early) each fail out_sat_valid (13 of 14)"
+eco_mutants_bad_01,2026-12-22,139304a,partition,function,,,,,,,,"make eco-mutants with the qualifier written the other way round ((|clipped) & valid), an equivalent line: the bench passes and the check fails with 'no_valid survives (exit 0)', as it must"
