@@ -134,3 +134,28 @@ Left unchecked
 - The build folder still holds release 1.0's two SPEF view files
   (``LEVEL_slow.spef`` and ``LEVEL_fast.spef``), which ``make views`` no
   longer writes or removes.
+
+make_signoff_05: the same command with the named mutants
+========================================================
+
+``make -j2 signoff SIGNOFF_ARGS=--record SIGNOFF_RUN=make_signoff_05`` ran
+once more in the same checkout, updated to commit 139304a, from 06:00 to
+07:54 UTC (1 hour 54 minutes). Commit 139304a adds ``make eco-mutants`` to
+ECO-1's own checks; no stage input changed, so no stage ran again. The
+command exited 0, with the same four verdicts and ``runs/signoff.csv``
+unchanged:
+
+.. code-block:: text
+
+   dsc_channel: PASS
+   avezzano_dsc: PASS
+   dsc_channel_eco: PASS
+   avezzano_dsc_eco: PASS
+   eco-mutants: the unchanged copy passes its bench
+   eco-mutants: no_valid caught by out_sat_valid
+   eco-mutants: previous_valid caught by out_sat_valid
+   eco-mutants: next_valid caught by out_sat_valid
+
+Every other own check and bad case passed as in run make_signoff_04, and
+the views were checked and read back again. ``signoff run --release`` was
+not repeated for this run.
