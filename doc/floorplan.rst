@@ -443,7 +443,9 @@ different sizes, such as another ``N_SPUR``.
 The PLL is placed in R0 at (285.12, 2.16) um, on a 1.728 um step that keeps
 its M7 pins on the top's M7 tracks and its edge on the site grid. Its keep-out
 reaches 10 um beyond it to the west and north and runs to the die edges, from
-(275.12, 0) to (332.64, 52.16) um.
+(275.12, 0) to (332.64, 52.16) um: 2.16 um to the south and 2.52 um to the
+east. The 7.84 um to the south and 7.48 um to the east that lie beyond the
+die are kept by the chip (Avezzano-DSC Integration, section 7.3).
 
 The keep-out is held by the means below.
 
@@ -592,9 +594,11 @@ placed           every instance placed
 partitions       eight partitions in R0, fixed, column c holding channels 2c and 2c+1
 channels         channels between columns of 12 um at most
 pll_place        PLL within 5 um of the south-east corner, fixed
-pll_keepout      a hard blockage over the PLL and 10 um round it, with no cell or row
-pll_blockages    M1 to M6 blocked over the keep-out, M7 open
-pll_straps       no core strap or via in the keep-out
+pll_keepout      a hard blockage over the PLL and 10 um round it inside the die, with no
+                 cell or row; the line gives the reach on each side and the part beyond
+                 the die that the chip keeps
+pll_blockages    M1 to M6 blocked over the keep-out inside the die, M7 open
+pll_straps       no core strap or via in the keep-out inside the die
 power_layers     core straps on M1, M2, M5, M8 and M9 only, M8 and M9 present
 pll_supply       the PLL's supply pins on their own nets, each with a port
 pins             edges as in section 2.5, in channel order, ``ref_clk`` beside the PLL

@@ -529,6 +529,26 @@ so the chip routes no signal across it. The chip connects to the block only
 at the signal pins of section 7.1 and, through its bumps, at the M9 supply
 pins of section 2.
 
+7.3 PLL keep-out beyond the die
+-------------------------------
+
+The PLL's keep-out reaches 10 um beyond the PLL on every side (Avezzano-DSC
+Specification, section 6.2). The PLL lies at (285.12, 2.16) to
+(330.12, 42.16) um, 2.16 um from the south edge and 2.52 um from the east
+edge, so the block holds the keep-out only inside its die, from
+(275.12, 0) to (332.64, 52.16) um: 10 um to the west and north, 2.16 um to
+the south and 2.52 um to the east. The rest, 7.84 um to the south and 7.48 um
+to the east, lies outside the block, and the chip keeps it.
+
+Rule for the chip, in block coordinates: no cell, core strap or signal wire
+other than on M7 may lie from y = -7.84 to 0 um for x = 275.12 to
+340.12 um, or from x = 332.64 to 340.12 um for y = -7.84 to 52.16 um.
+
+The block's abstract covers its die alone and shows no part of this strip;
+the rule stands here only. The block's own checks of the keep-out
+(``make top-check`` and ``make check-targets``) read the part inside the die
+and name the part beyond it that the chip keeps.
+
 8 Known limits and open items
 =============================
 
@@ -536,6 +556,10 @@ pins of section 2.
 ----------
 
 The items below limit what the views and the sign-off figures show.
+
+- The block holds the PLL keep-out only inside its die: 2.16 um to the south
+  and 2.52 um to the east. The chip keeps the rest (section 7.3), and no
+  check of the block reads it.
 
 - The PLL's views are written from the specification's figures. Its input
   capacitance, output transition, maximum load and area are placeholders,

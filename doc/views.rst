@@ -98,7 +98,10 @@ both are empty cells in the GDS and must be filled in by chip integration.
 
 The abstracts are written by ``write_abstract_lef -bloat_occupied_layers``
 from the final database. They are of class BLOCK and carry the signal and
-supply pins with obstructions over every layer that the level uses.
+supply pins with obstructions over every layer that the level uses. The top's
+abstract covers its die alone: the part of the PLL keep-out beyond the south
+and east edges is not in it, and Avezzano-DSC Integration, section 7.3, gives
+it as a rule for the chip.
 
 5 Timing models
 ===============

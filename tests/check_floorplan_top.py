@@ -241,6 +241,20 @@ def keepout_box(block, pll):
             min(die.xMax(), box.xMax() + margin), min(die.yMax(), box.yMax() + margin))
 
 
+def keepout_reach(block, pll, keepout):
+    """Reach of the keep-out inside the die on each side of the PLL, and the
+    part of the 10 um beyond the die, which the chip keeps"""
+    box = pll.getBBox()
+    inside = {"west": box.xMin() - keepout[0], "south": box.yMin() - keepout[1],
+              "east": keepout[2] - box.xMax(), "north": keepout[3] - box.yMax()}
+    inside = {side: microns(block, value) for side, value in inside.items()}
+    full = [side for side in inside if inside[side] >= KEEPOUT_UM - 1e-6]
+    cut = [f"{side} {inside[side]:.3f} um to the die edge, the chip keeping {KEEPOUT_UM - inside[side]:.3f} um beyond it"
+           for side in inside if inside[side] < KEEPOUT_UM - 1e-6]
+    text = f"{KEEPOUT_UM} um {' and '.join(full)}" if full else f"no side at {KEEPOUT_UM} um"
+    return "; ".join([text] + cut)
+
+
 def check_keepout(report, block, pll, keepout):
     problems = []
     if not any(not blockage.isSoft() and covers(blockage.getBBox(), *keepout) for blockage in block.getBlockages()):
@@ -251,7 +265,8 @@ def check_keepout(report, block, pll, keepout):
     for row in block.getRows():
         if overlaps(row.getBBox(), *keepout):
             problems.append(f"row {row.getName()}")
-    report.verdict("pll_keepout", problems, f"{KEEPOUT_UM} um round {pll.getName()} holds no cell and no row")
+    report.verdict("pll_keepout", problems, f"the keep-out of {pll.getName()} inside the die holds no cell and no row "
+                   f"({keepout_reach(block, pll, keepout)})")
 
 
 def check_blockages(report, block, keepout):
@@ -266,7 +281,7 @@ def check_blockages(report, block, keepout):
             problems.append(f"{layer} open")
     if "M7" in blocked:
         problems.append("M7 blocked, so no signal can cross")
-    report.verdict("pll_blockages", problems, f"{', '.join(BLOCKED_LAYERS)} blocked over the PLL and keep-out, M7 open")
+    report.verdict("pll_blockages", problems, f"{', '.join(BLOCKED_LAYERS)} blocked over the PLL and the keep-out inside the die, M7 open")
 
 
 def strap_layer(shape):
@@ -289,7 +304,7 @@ def check_straps(report, block, keepout):
                     layers.add(layer)
                 if net.getName() in CORE_SUPPLIES and overlaps(shape, *keepout):
                     inside.append(f"{net.getName()} on {layer}")
-    report.verdict("pll_straps", sorted(set(inside)), "no core strap or via in the PLL keep-out")
+    report.verdict("pll_straps", sorted(set(inside)), "no core strap or via in the PLL keep-out inside the die")
 
     problems = [f"core straps on {layer}" for layer in sorted(layers - STRAP_LAYERS)]
     problems += [f"no core straps on {layer}" for layer in ("M8", "M9") if layer not in layers]

@@ -594,7 +594,21 @@ if {$top_block ne ""} {
     set margin  [expr {round($keepout_um * [$block getDbUnitsPerMicron])}]
     set keepout [list [expr {max([$die xMin], [$pll_box xMin] - $margin)}] [expr {max([$die yMin], [$pll_box yMin] - $margin)}] \
                       [expr {min([$die xMax], [$pll_box xMax] + $margin)}] [expr {min([$die yMax], [$pll_box yMax] + $margin)}]]
-    set keepout_text [format "(%.3f, %.3f) to (%.3f, %.3f)" {*}[lmap value $keepout {microns $block $value}]]
+    set keepout_text [format "inside the die, (%.3f, %.3f) to (%.3f, %.3f)" {*}[lmap value $keepout {microns $block $value}]]
+
+    # Where the die edge cuts the keep-out, the rest of it lies beyond the
+    # block, and the chip keeps it
+    set beyond {}
+    foreach side {west south east north} reach [list [expr {[$pll_box xMin] - [lindex $keepout 0]}] \
+        [expr {[$pll_box yMin] - [lindex $keepout 1]}] [expr {[lindex $keepout 2] - [$pll_box xMax]}] \
+        [expr {[lindex $keepout 3] - [$pll_box yMax]}]] {
+      if {$reach < $margin} {
+        lappend beyond [format "%s %.3f um" $side [microns $block [expr {$margin - $reach}]]]
+      }
+    }
+    if {[llength $beyond]} {
+      append keepout_text ", the chip keeping [join $beyond { and }] beyond the die"
+    }
 
     set found {}
     foreach inst [$block getInsts] {
@@ -640,7 +654,7 @@ if {$top_block ne ""} {
     if {[llength $found]} {
       miss pll_straps [counted [llength $found] shape] "of the core supply in the keep-out: [problems $found]"
     } else {
-      pass pll_straps "no shape of [join $core_supplies {, }] in the keep-out"
+      pass pll_straps "no shape of [join $core_supplies {, }] in the keep-out inside the die"
     }
   }
 
@@ -713,7 +727,7 @@ if {$top_block ne ""} {
       miss pll_wires none "no keep-out, as the PLL was not found"
     } else {
       set crossings [lsort -unique $crossings]
-      check_wires pll_wires $in_keepout $nets $unrouted "[llength $crossings] signal nets cross the keep-out, all on M7"
+      check_wires pll_wires $in_keepout $nets $unrouted "[llength $crossings] signal nets cross the keep-out inside the die, all on M7"
     }
 
     if {![llength $partition_cores]} {
