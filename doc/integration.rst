@@ -207,8 +207,8 @@ no timing arc from it, so no port of the block is timed against ``ref_clk``.
 
 The steps below bring the block from power-up to its first frame. Each
 reset is asserted asynchronously and released through a synchronizer inside
-the block, so the chip may release ``rst_n`` and ``presetn`` in any order and
-at any time.
+the block, so the chip may release ``rst_n`` and ``presetn`` in any order,
+``presetn`` at any time and ``rst_n`` as step 2 gives.
 
 1. With the supplies up, hold ``rst_n``, ``presetn``, ``test_mode`` and
    ``scan_en`` low, and run ``ref_clk`` and ``pclk``. While ``rst_n`` is low
@@ -216,8 +216,9 @@ at any time.
    section 4.6). The control outputs take their reset values from the edges
    that Avezzano-DSC Interface, section 6.2, gives, and ``clk_south`` and
    ``clk_north`` stay low until the PLL output starts.
-2. Release ``presetn`` and ``rst_n``. The PLL runs at ``ref_clk`` times
-   ``DIV`` and locks. Its lock time is the analog team's, and the simulation
+2. Release ``presetn``. Hold ``rst_n`` low until ``clk_south`` has made four
+   rising edges, then release it. The PLL runs at ``ref_clk`` times ``DIV``
+   and locks. Its lock time is the analog team's, and the simulation
    model raises ``lock`` at the fifth ``ref_clk`` edge after start-up
    (Avezzano-DSC PLL Views, section 4). ``STATUS.LOCK`` shows ``lock`` in the
    ``pclk`` domain.
@@ -245,7 +246,8 @@ value that ``DIV`` already holds does nothing, and ``presetn`` never changes
 it. ``CORE_RESET_SEEN`` records the reset.
 
 The block is timed with ``clk_core`` at 941 ps, which is ``DIV`` = 17. A
-larger value gives a shorter period than the one timed. The APB wait states of
+larger value gives a shorter period than the one timed. ``DIV`` must be at
+least 2: 0 stops the core clock, and 1 makes it slower than ``pclk``. The APB wait states of
 Avezzano-DSC Interface, section 6.1, hold with ``DIV`` at 16 or 17. After a
 relock the converters restart their interleaving on ``adc_frame``
 (Avezzano-DSC Specification, section 4.4).

@@ -107,13 +107,15 @@ FREQ[k]     10:0     FREQ                 0      spur frequency in fs/1088
 ``CORE_RESET_SEEN`` is set while the core is in reset and cleared by writing 1
 to it. ``STATUS`` and ``ID`` ignore other writes. A ``FREQ`` value of 1088 or
 more is reduced by 1088 when it is written, and the register reads the reduced
-value.
+value. ``DIV`` must be at least 2: 0 stops the core clock, and 1 makes it
+slower than ``pclk``.
 
 4 Channel registers
 ===================
 
 The channel registers sit at word addresses ``a`` on the register bus. Words
-not listed read as zero and ignore writes.
+not listed read as zero and ignore writes. Bits outside the listed fields read
+as zero.
 
 ====  ==========  =======  ==============  ==========  ===================================
 a     Register    Bits     Field           Reset       Function
@@ -142,7 +144,9 @@ a     Register    Bits     Field           Reset       Function
 ====  ==========  =======  ==============  ==========  ===================================
 
 Spur k has ``SPUR_Ik`` at word 17 + 2k and ``SPUR_Qk`` at word 18 + 2k, for
-k below ``N_SPUR``. With ``N_SPUR`` = 1 only spur 0 exists.
+k below ``N_SPUR``. With ``N_SPUR`` = 1 only spur 0 exists. ``GAIN``,
+``SPUR_I0``, ``SPUR_Q0`` (and the ``SPUR_Ik`` and ``SPUR_Qk`` of every other
+spur), ``RDATA_LO`` and ``RDATA_HI`` are read-only and ignore writes.
 
 ``CONTROL``, ``STEP``, ``DELAY`` and ``SEED`` take effect at the next frame
 start and read back as written. ``COMMAND`` reads as zero. ``OVERRUN``,
@@ -168,6 +172,8 @@ to the same word                    write is running, and runs after it
                                     otherwise.
 LOAD and an update in one cycle     The LOAD wins.
 CLEAR and an update in one cycle    The CLEAR wins.
+LOAD or CLEAR and a clamped update  The LOAD or CLEAR wins, and ``COEF_SAT`` is
+in one cycle                        set.
 Write of 1 to ``OUT_SAT`` or        The clamp wins and the bit stays set. The
 ``COEF_SAT`` in a cycle that        write clears it only in a cycle with no clamp.
 clamps
@@ -214,6 +220,13 @@ register bus transfer and inverts its response toggle at most 9 ``clk_core``
 cycles after S (8.5 ns at ``DIV`` = 17). That is inside the pclk cycle that
 begins at S, so the APB half sees the response at S + 2 and raises ``pready``
 at S + 3, where it is sampled low for the third time.
+
+Counting the first ``clk_core`` edge after B, the ``pclk`` edge at which the
+bridge starts the transfer (S here, and as section 6.3 gives after a reset),
+as edge 0, a ``FREQ`` write acts at edge 4, a channel register write at edge
+5, and a channel register read returns the register as it is in the cycle
+that edge 4 begins. A synchronizer that resolves late moves them one edge
+later.
 
 The table below gives the latency of every transfer that is taken.
 
@@ -291,8 +304,10 @@ Core-domain register       Answered with ``pslverr`` and no wait state when take
 =========================  ================================================================
 
 A core-domain transfer with setup phase S that is taken at edge A starts on
-the bridge at B, the latest of A, P5 and Q5, and has B + 3 - S wait states. A
-local register taken at A has A - S wait states. The table below gives the cases that the testbench
+the bridge at B, the latest of A, P5 and Q5, and has B + 3 - S wait states.
+If ``presetn`` falls less than three ``clk_core`` cycles before P1, P3 takes
+the place of P5 in this rule. A local register taken at A has A - S wait
+states. The table below gives the cases that the testbench
 runs, and it checks each of them.
 
 =============================================  ===========  =============================

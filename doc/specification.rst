@@ -113,14 +113,16 @@ all-zero seed gives code 0 on every sample.
 The codes leave through four register stages, so that the codes computed in
 cycle t are on ``adc_dither`` in cycle t + 4. Code p of a cycle is
 ``adc_dither[4p+3:4p]``, and its dither position is 4u + p, where u is the
-cycle in which it is on the pins.
+cycle in which it is on the pins. ``DITHER_ON`` acts on the codes computed
+while it is active, so a change reaches ``adc_dither`` at frame position 4.
 
 ``DELAY`` (D, 0 to 63) is the converter's latency in samples from the dither
 pins to the sample pins. The sample on ``adc_sample`` at sample position
 4u + p, in cycle u, is taken to carry the code that was on ``adc_dither`` at
 dither position 4u + p - D. The delay is a history of the last 17 cycles of
 codes, 68 codes in all, and a 64-way selection for each sample. Before cycle 0
-the history holds code 8.
+the history holds code 8. The sample of input register cycle t uses the
+``DELAY`` active in cycle t - 4.
 
 3.4 Reference register
 ----------------------
@@ -232,9 +234,11 @@ The SRAM is not initialized, and neither reset changes it. A LOAD or WORD
 READ of a word that has not been written since power-up returns an undefined
 value.
 
-The controller runs one command at a time. From the command's write to its
-last SRAM access, ``BUSY`` is set. A command written while ``BUSY`` is set is
-dropped and sets the sticky ``OVERRUN`` bit.
+The controller runs one command at a time. ``BUSY`` is set from the command's
+write until the command has acted: a LOAD or CLEAR clears it at frame position
+0, a SAVE at position 2, and a WORD READ or WORD WRITE within two cycles. A
+command written while ``BUSY`` is set is dropped and sets the sticky
+``OVERRUN`` bit.
 
 3.9 Register bus
 ----------------
@@ -348,7 +352,10 @@ the same bound, rounded down to 30 ps.
 
 Resets are asserted asynchronously at the pins and released synchronously
 through reset synchronizers, which hold the only asynchronous-reset flip-flops
-of the design.
+of the design. The core reset is the exception: it is a register on
+``clk_core``, set at the rising edge of ``clk_core`` that finds ``rst_n``'s
+synchronizer or ``lock`` low, so it takes effect only at a rising edge of
+``clk_core``, and the ``pclk`` side sees it only through that register.
 
 ==================  ====================================  ===================================
 Reset               Asserted by                           Resets
@@ -362,8 +369,11 @@ PLL control reset   ``rst_n`` low                         ``DIV`` (to 17)
 The core reset is released at the first ``frame_sync`` that comes at least
 32 core cycles after ``rst_n`` and ``lock`` are both high, so a one-cycle drop
 of ``lock`` resets the core for at least 32 cycles and the core restarts on a
-frame boundary. It reaches every channel through the same number of
-registers. The sticky ``CORE_RESET_SEEN`` bit records it in the APB domain.
+frame boundary. The 32 cycles count from the ``clk_core`` edge at which the
+``rst_n`` synchronizer releases, the second after ``rst_n`` rises, or at which
+the PLL raises ``lock``. The core reset ends at the ``clk_core`` edge that
+samples that ``frame_sync``. It reaches every channel through the same number
+of registers. The sticky ``CORE_RESET_SEEN`` bit records it in the APB domain.
 
 A reset of each domain alone has the effects below. No port accepts a transfer
 while the logic behind it is in reset.

@@ -31,10 +31,10 @@ index da26e3a..b03849a 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a4e7266..86244bc 100644
+index d81dc93..37dc4da 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -146,11 +146,14 @@ k below ``N_SPUR``. With ``N_SPUR`` = 1 only spur 0 exists.
+@@ -150,11 +150,14 @@
  
  ``CONTROL``, ``STEP``, ``DELAY`` and ``SEED`` take effect at the next frame
  start and read back as written. ``COMMAND`` reads as zero. ``OVERRUN``,
@@ -54,10 +54,10 @@ index a4e7266..86244bc 100644
  
  5 Where requests meet
  =====================
-@@ -168,9 +171,12 @@ to the same word                    write is running, and runs after it
-                                     otherwise.
- LOAD and an update in one cycle     The LOAD wins.
+@@ -174,9 +177,12 @@
  CLEAR and an update in one cycle    The CLEAR wins.
+ LOAD or CLEAR and a clamped update  The LOAD or CLEAR wins, and ``COEF_SAT`` is
+ in one cycle                        set.
 -Write of 1 to ``OUT_SAT`` or        The clamp wins and the bit stays set. The
 -``COEF_SAT`` in a cycle that        write clears it only in a cycle with no clamp.
 -clamps
