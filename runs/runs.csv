@@ -74,3 +74,4 @@ release_top_eco_01,2026-12-22,f824ac6,top,sign-off,83.6,,5.8,,0,1985.6,14470,"si
 eco_mutants_01,2026-12-22,139304a,partition,function,,,,,,,,"make eco-mutants: the unchanged copy of the patched tree passes its bench (14 of 14); qualifier dropped, output register's valid (a cycle late) and the input port's valid (a cycle early) each fail out_sat_valid (13 of 14)"
 eco_mutants_bad_01,2026-12-22,139304a,partition,function,,,,,,,,"make eco-mutants with the qualifier written the other way round ((|clipped) & valid), an equivalent line: the bench passes and the check fails with 'no_valid survives (exit 0)', as it must"
 make_signoff_05,2026-12-22,139304a,both,sign-off,,,,,,,,"make -j2 signoff SIGNOFF_ARGS=--record on the same clean clone at 139304a, every stage of both releases built (no stage redone): SIGNOFF PASS dsc_channel 28, avezzano_dsc 29, dsc_channel-eco 29, avezzano_dsc-eco 30; every own check of both releases passed with its bad case, eco-mutants among them (unchanged copy passes, three mutants caught); views read back; exit 0 in 1 h 54 min; runs/signoff.csv unchanged"
+make_signoff_06,2026-12-22,1162536,both,sign-off,,,,,0,,,"After a machine change, every build folder empty: make -j2 of both GDS at 9bb2ec4 (19:05-19:26, stopped in the partition's detailed route), then make -j2 signoff SIGNOFF_ARGS=--record at 1162536 in the same checkout, 19:27-23:52: partition and top built again with 0 DRT violations, ECO-1 built, SIGNOFF PASS dsc_channel 28, avezzano_dsc 29, dsc_channel-eco 29, avezzano_dsc-eco 30; every own check passed with its bad case, the PLL keep-out lines naming the part beyond the die; views read back within 0.69 ps; exit 0; runs/signoff.csv unchanged"
