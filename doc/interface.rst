@@ -305,10 +305,10 @@ Core-domain register       Answered with ``pslverr`` and no wait state when take
 
 A core-domain transfer with setup phase S that is taken at edge A starts on
 the bridge at B, the latest of A, P5 and Q5, and has B + 3 - S wait states.
-If ``presetn`` falls less than three ``clk_core`` cycles before P1, P3 takes
-the place of P5 in this rule. A local register taken at A has A - S wait
-states. The table below gives the cases that the testbench
-runs, and it checks each of them.
+If ``presetn`` falls less than two ``clk_core`` cycles before P1, P3 takes
+the place of P5 in this rule, and from two to three cycles before P1 either
+can. A local register taken at A has A - S wait states. The table below
+gives the cases that the testbench runs, and it checks each of them.
 
 =============================================  ===========  =============================
 Transfer and setup phase                       ``pslverr``  Wait states

@@ -1758,7 +1758,7 @@ def run_frame_edges():
                 scenario.read(model.REG_RDATA_HI)
             frame += 2
 
-    # A command at the edge of the last SRAM access of a running one is
+    # A command that acts at the edge at which a running one clears BUSY is
     # dropped, and one a cycle later is taken
     for op, plan, done in ((model.OP_SAVE, 2, at(1, 2)), (model.OP_LOAD, 5, at(0, 272)),
                            (model.OP_CLEAR, 0, at(0, 272))):
